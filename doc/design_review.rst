@@ -1,0 +1,167 @@
+Hoolock-FME design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pins against the floorplan, timing budgets, clock and power,
+and the design's own hazards. Each finding below comes with its failing
+case, and the plan was changed as the fix says. A second reading of the
+plan added cases S1 to S4. The last column names the test or run that
+covers the row, as it stands in the project.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A three-row line buffer cannot feed 64-cycle waves. Wave w + 1 needs
+       its first five rows (15 reads) before its row 0 while wave w still
+       needs its last rows, so a wave takes about 79 cycles and an MB
+       7 x 79 = 553 against 480. The vertical filter also needs five rows
+       at once.
+     - serious
+     - Each window stream keeps 12 rows of 24 samples (the current patch,
+       the row being read and the next wave's first five) and reads the
+       next region during the tail of the current wave.
+     - testbench run ``workload`` (assertion that MBs end WAVES x 64
+       cycles apart, and the ``cycles_per_mb`` figure)
+   * - R2
+     - Weights and lambda followed arrival time. A field's last statistics
+       beat landing during an MB's waves split the MB between two weight
+       sets, and a one-cycle stall moved the split. A lambda packet read
+       ahead of the next descriptor changed later waves of the running MB.
+     - serious
+     - Two weight sets a channel, tagged by field. An MB takes lambda and
+       forced weights at descriptor acceptance and its own field's set at
+       its first wave, and waits if that set is missing.
+     - testbench runs ``packets`` and ``stalls`` against the model
+   * - R3
+     - A stage has about 460 ps at the slow corner, and an 8 x 8 multiply
+       takes about 540 ps in LVT before wires.
+     - serious
+     - Every stage is written for 460 ps. The multiply ends in carry-save
+       form and its final add opens the next stage. Interpolation has
+       separate horizontal and vertical stages.
+     - placed timing at the slow corner (runs table), SLVT share script
+   * - R4
+     - The floorplan did not fit the core height. Eight 17 um lane strips
+       take 136 of 138.6 um, and the 42 um statistics table fits no column.
+     - serious
+     - Four west columns (the table alone in a narrow fourth at the
+       southwest), lanes about 14 um tall over the upper 116 um, and a
+       south strip of about 20 um.
+     - floorplan script and its check (``scripts/check_floorplan.py``),
+       the layout picture
+   * - R5
+     - A trunk to the centre puts the insertion delay near 390 ps: about
+       400 um of clock path cost 165 ps of wire and repeaters and 225 ps
+       of driver, branching, gates and leaves.
+     - moderate
+     - A trial tree on the first placement decides root and buffers before
+       the floorplan is frozen. The trunk uses M7 and strong buffers, and
+       clock buffers may be SLVT within the cap.
+     - trial clock tree with insertion and skew measured at every corner
+       by the project's clock script
+   * - R6
+     - The statistics derivation contended for the table and the
+       dividers. With twelve channels ending on consecutive cycles, the
+       twelfth channel's last table read came 37 cycles after its beat.
+     - serious
+     - Reference sums are read into registers while a field's beats
+       arrive, and the derivation is a pipeline that takes one field a
+       cycle with a fixed latency within 28 cycles.
+     - testbench run ``stats_bound``, and the 28-cycle assertion in the
+       statistics unit
+   * - R7
+     - Abandonment on the 16 x 16 total alone discarded winners of smaller
+       partitions. A candidate with 8x8 SADs of 100, 100, 600 and 600
+       against a 16 x 16 best of 1,220 was abandoned after row 14, though
+       its top-left 8x8 and top 16x8 were best. At 10 lanes the same
+       candidate fell in wave 1 and won, so results also depended on the
+       lane count.
+     - serious
+     - Nine registered partition totals, each compared in the loop cycle
+       with its own best, and abandonment only when no total is below its
+       best. Results then never depend on the lane count.
+     - testbench run ``ties``, the model's comparison at 4, 8 and 10
+       lanes, mutants on the abandon logic
+   * - R8
+     - Symmetric candidates need a larger backward region above a distance
+       ratio of about 1.5. At a ratio of 5 they need 24 rows and columns,
+       72 to 96 reads in a 64-cycle wave.
+     - serious
+     - The backward region of a symmetric wave is anchored on the derived
+       vector of the pair's (0, 0) point. Candidates outside it are
+       invalid, counted in the result header, and the specification gives
+       the exact rule. All nine points are valid at a ratio of 1.
+     - testbench run ``symmetric`` at ratios 1, 1.5, 2.5 and 5
+   * - R9
+     - Shift paths behind the clock gates got no hold repair, because the
+       timer passes no edge through a gate whose test enable is held at 1.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free, and only the
+       sign-off modes set it by case analysis.
+     - sign-off hold in mode ``shift`` at the fast corner
+   * - R10
+     - Gating an abandoned lane to the end of its wave cut the next
+       candidate, whose first beats were already in the lane's front
+       stages.
+     - moderate
+     - The gate enable travels down the lane pipeline with the candidate.
+     - testbench run ``workload`` against the model, mutants on the enable
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Eight stored sums a channel are too few with two B pictures between
+       references. In coding order P3t P3b B1t B1b B2t B2b P6t P6b B4t B4b
+       B5t B5b, field B5t needs P3t, P3b, P6t and P6b, but the last eight
+       fields are B1t to B4b.
+     - serious
+     - The table keeps 16 sums a channel (192 of 256 words) at word
+       16 x channel + field id, with ids counted in coding order.
+     - testbench run ``two_b`` with a different mean in every field
+   * - S2
+     - An MB waiting for its weights can block the statistics beats that
+       it waits for. With the luma of three MBs ahead of a field's last
+       statistics beat on ``mb_``, both current-MB buffers fill, the third
+       luma packet stalls the stream and the engine stops.
+     - serious
+     - The interface specification requires a field's last statistics
+       beat to precede, on ``mb_``, the luma of that field's first MB. The
+       case generator follows the rule for every case.
+     - every testbench run; the model's case generator
+   * - S3
+     - A third field's weights replace a set that is still needed. The
+       last beat of field F + 2 replaces the set of F while MBs of F are
+       still queued, and they wait for ever.
+     - serious
+     - The interface specification allows the last beat of field F + 2
+       only after the results of F's last MB have been received. The case
+       files gate such beats on the result count.
+     - testbench runs ``packets`` and ``two_b`` (beats gated at the limit)
+   * - S4
+     - An MB whose weights are all forced may wait for statistics that
+       never come, and block the other channels.
+     - moderate
+     - An MB waits for a derived set only if one of its enabled reference
+       fields is not forced.
+     - testbench run ``forced`` (a fully forced channel with no statistics
+       after reset)

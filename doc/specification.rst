@@ -1,0 +1,469 @@
+Hoolock-FME specification
+=========================
+
+Hoolock-FME refines the integer-search winners of one macroblock (MB) at a
+time to quarter-sample precision for the twelve AVS+ 1080i channels of the
+encoder. It is one flat ASAP7 macro with one clock (``core_clk``, 1.485 GHz,
+673.4 ps) and twelve single-port SRAMs. For each MB it evaluates a fixed list
+of 54 candidates in ``LANES`` candidate lanes (planned 8, accepted 4 to 10),
+in waves of 64 cycles, and returns the best vector of every partition and
+mode to mode decision. The ports, beat formats and ordering rules are in the
+interface specification (Hoolock-FME interface specification). This document
+gives the arithmetic, the unit structure, the floorplan and the clocking.
+
+The arithmetic follows the luma interpolation, weighted prediction and
+symmetric-mode vector derivation of GB/T 20090.16, *Information technology,
+Advanced coding of audio and video, Part 16: Radio and television video*
+(AVS+), clauses on luma sample interpolation, weighted prediction and motion
+vector derivation of the symmetric mode. Where the engine departs from the
+decoder's exact process, this document says so. The Python model
+(``model/hoolock_model.py``) implements this document bit for bit, and the
+results never depend on ``LANES``.
+
+Sizes and rates
+---------------
+
+We size the engine from the channel load.
+
+- A 1080i60 channel carries 60 fields a second of 1920 x 544 luma samples
+  (1920 x 540 visible), that is 120 x 34 = 4,080 field MBs a field and
+  244,800 MBs a second. Twelve channels need 2,937,600 MBs a second.
+- At 1.485 GHz that leaves 505.5 cycles an MB. We hold the budget at 480
+  cycles an MB, which keeps 5% for stalls and field gaps.
+- At 8 lanes an MB takes ceil(54 / 8) = 7 waves of 64 cycles, 448 cycles, 32
+  cycles under the budget. At 10 lanes 6 waves take 384 cycles, exactly the
+  scaled budget of 480 x 8 / 10. At 4 lanes 14 waves take 896 cycles, which
+  carries six channels.
+- The locked goal is ``cycles_per_mb * lanes`` at most 3,840.
+
+Candidates
+----------
+
+Every MB has four reference fields, indexed 0 to 3: forward top-parity
+reference (forward 0), forward bottom (forward 1), backward top (backward 0)
+and backward bottom (backward 1). Each has a 32 x 32 sample window, the
+integer winner, the vector predictor and the field distance, all taken from
+the MB's descriptor.
+
+The nine-point cross, in quarter samples, is listed in this order:
+
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+point p     0       1       2       3       4       5       6       7       8
+(dx, dy)    (0,0)   (-1,0)  (1,0)   (-2,0)  (2,0)   (0,-1)  (0,1)   (0,-2)  (0,2)
+==========  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The candidate index is n = 9g + p with group g = n / 9 (integer division).
+
+=======  ============  ====================================  =========
+group    indices       candidate                             mode
+=======  ============  ====================================  =========
+0        0 to 8        forward 0, cross around its winner    forward
+1        9 to 17       forward 1                             forward
+2        18 to 26      backward 0                            backward
+3        27 to 35      backward 1                            backward
+4        36 to 44      forward 0 with derived backward 0     symmetric
+5        45 to 53      forward 1 with derived backward 1     symmetric
+=======  ============  ====================================  =========
+
+Wave w holds candidates w x LANES to w x LANES + LANES - 1, one to a lane in
+increasing lane order; a lane with n of 54 or more is idle. Because a wave
+holds at most 10 consecutive indices, it never holds both a backward field's
+own candidates and the symmetric candidates that use that field (they are at
+least 10 places apart). So each reference field serves exactly one region
+in every wave.
+
+Vectors
+-------
+
+For reference field k the descriptor gives the integer winner (mvx, mvy) in
+whole samples, the position (wx, wy) of the winner's 16 x 16 block in the
+window (top-left sample, 0 to 31), the predictor (pmvx, pmvy) in quarter
+samples and the distance d (1 to 31).
+
+A single-direction candidate of group g and point p has the vector
+v = (4 mvx + dx, 4 mvy + dy) of field g. A symmetric candidate of group 4 + k
+has the forward vector vf = (4 mvx + dx, 4 mvy + dy) of field k and the
+backward vector vb of field k + 2, derived from vf for each component by
+
+::
+
+    derive(v) = -((v * db * (512 / df) + 256) >> 9)     for v >= 0
+    derive(v) =   ((-v) * db * (512 / df) + 256) >> 9   for v < 0
+
+where df is the distance of field k, db the distance of field k + 2, and
+512 / df is an integer division. A symmetric candidate with df or db equal
+to 0 is invalid.
+
+Regions
+-------
+
+A region is 20 rows by 20 columns of a window, placed at an integer anchor
+(ax, ay): rows ay - 2 to ay + 17 and columns ax - 2 to ax + 17. It holds the
+16 x 16 block with the filter taps of every offset e from -2 to +2 quarter
+samples around the anchor in each direction.
+
+- For the waves that hold a field's own candidates, and for the forward part
+  of symmetric candidates, the anchor is the winner's position (wx, wy), and
+  the offset of point p is e = (dx, dy).
+- For the backward part of symmetric group 4 + k, the anchor follows the
+  derived vector of the group's (0, 0) candidate. With q0 = derive(4 mvx_k)
+  - 4 mvx_(k+2) + 4 wx_(k+2) in quarter samples of the backward window,
+  ax = floor((q0 + 2) / 4), and likewise for y. The candidate's offset is
+  e = derive(vf) - 4 mv_(k+2) + 4 w_(k+2) - 4 a for each component.
+
+Validity
+--------
+
+A candidate is valid when every one of these holds; otherwise it is invalid,
+is counted in its MB's header and never wins.
+
+- Each reference field that it uses is enabled in the descriptor.
+- For symmetric candidates, both distances are non-zero.
+- Each offset e lies in -2 to +2 in both directions, so the taps lie inside
+  the region. This holds by construction for all but the backward part of
+  symmetric candidates.
+- The taps lie inside the 32 x 32 window. For offset e around anchor a, the
+  columns used are a + lo(e) to a + 15 + hi(e), with lo = (-2, -2, 0, -2, -1)
+  and hi = (1, 2, 0, 2, 2) for e = (-2, -1, 0, 1, 2), and the same holds for
+  rows. They must lie in 0 to 31.
+
+Field-distance scaling spreads the derived vectors. With equal distances that
+divide 512 (1, 2, 4, 8, 16), vb = -vf exactly and all nine symmetric points
+of a pair are valid wherever the window allows. The points at dx or dy of
++-1 move by about the distance ratio r = db / df, and those at +-2 by 2r, in
+quarter samples, while the anchor absorbs the (0, 0) point's own rounding of
+up to two quarter samples. So the +-2 points leave the region once 2r
+rounds past 2, from a ratio of about 1.25, and the +-1 points from a ratio
+of about 2.5. The largest ratio at which all nine symmetric candidates are
+always valid is 1, with a distance that divides 512. The model computes
+validity exactly for every case, and the result header counts the invalid
+candidates of each mode.
+
+Interpolation
+-------------
+
+The engine interpolates in two separable passes around the anchor. The 1-D
+filter for offset e over the five integer samples at -2 to +2 around a
+position is
+
+=====  ==================================  ================================
+e      taps at -2, -1, 0, +1, +2           built from
+=====  ==================================  ================================
+-2     (-16, 80, 80, -16, 0)               half sample, (-1, 5, 5, -1) x 16
+-1     (-7, 42, 96, -2, -1)                quarter sample, (1, 7, 7, 1)
+0      (0, 0, 128, 0, 0)                   integer sample
++1     (-1, -2, 96, 42, -7)                quarter sample, (1, 7, 7, 1)
++2     (0, -16, 80, 80, -16)               half sample, (-1, 5, 5, -1) x 16
+=====  ==================================  ================================
+
+Each set sums to 128. The quarter-sample sets are the standard's (1, 7, 7, 1)
+filter over the integer samples and the (-1, 5, 5, -1) half samples on each
+side of the quarter position. For the prediction sample at block row i and
+column j (0 to 15), with window samples s[row][column]:
+
+::
+
+    h[r] = (sum over t of cx[t] * s[ay + i + r][ax + j + t] + 8) >> 4     for r = -2 .. 2
+    v    =  sum over r of cy[r] * h[r]
+    p    =  clip((v + 512) >> 10, 0, 255)
+
+cx and cy are the sets of the offsets ex and ey, and >> is an arithmetic
+shift. The horizontal result h lies in -510 to 2550 (13 bits signed) and v in
+20 bits signed. At integer positions p equals the sample, and at the
+horizontal and vertical half positions p equals the standard's
+(sum + 4) >> 3 of the (-1, 5, 5, -1) filter. At the diagonal and quarter
+positions the rounding of h after the first pass is the engine's own, so the
+prediction can differ from a decoder's by one step there. Mode decision
+takes the winners' vectors and compensates with the decoder's own process.
+
+Weighting
+---------
+
+Each prediction sample is weighted with the scale and shift of its
+reference field:
+
+::
+
+    w = clip(((p * scale + 16) >> 5) + shift, 0, 255)
+
+Scale is unsigned, 0 to 255 (32 is unity), and shift is signed, -128 to 127.
+For a symmetric candidate the two weighted samples are averaged as
+(wf + wb + 1) >> 1. For a single-direction candidate the prediction is wf.
+
+Cost
+----
+
+The cost of a partition is its sum of absolute differences between
+prediction and current samples plus lambda times the vector-difference bits.
+
+- The vector difference is the candidate's vector minus the predictor of
+  its reference field, in quarter samples. For symmetric candidates it is
+  the forward vector minus the predictor of field k, since only the forward
+  vector is coded.
+- The bits of one component c are those of its signed Exp-Golomb code:
+  2 floor(log2(u + 1)) + 1, with u = 2|c| - 1 for c > 0 and u = -2c
+  otherwise. The vector's bits are the sum over both components.
+- Lambda is the channel's, 0 to 255, from configuration packets (0 after
+  reset).
+- The nine partitions are numbered as in the table. Every partition's total
+  starts at lambda times the bits.
+
+=========  ===================================
+partition  samples (rows, columns)
+=========  ===================================
+0          8x8 top left (0-7, 0-7)
+1          8x8 top right (0-7, 8-15)
+2          8x8 bottom left (8-15, 0-7)
+3          8x8 bottom right (8-15, 8-15)
+4          16x8 top (0-7, 0-15)
+5          16x8 bottom (8-15, 0-15)
+6          8x16 left (0-15, 0-7)
+7          8x16 right (0-15, 8-15)
+8          16x16 (0-15, 0-15)
+=========  ===================================
+
+Costs are 17 bits unsigned. The largest SAD is 256 x 255 = 65,280 and the
+largest rate term 255 x 62 = 15,810 (vectors of 14 bits), so a cost never
+exceeds 81,090 and needs no saturation. The value 131,071 (all ones) stands
+for "no cost yet".
+
+Selection
+---------
+
+For each mode (forward, backward, symmetric) and each partition the engine
+keeps the valid candidate of that mode with the lowest cost. Among equal
+costs the lowest candidate index wins. A mode and partition with no valid
+candidate gives an invalid record. The result is that of an exhaustive
+search over the 54 candidates, whatever ``LANES`` is.
+
+Abandonment
+-----------
+
+Each lane compares its nine registered running totals, in every cycle, with
+the best costs of its candidate's mode and partition that it loaded at the
+start of its wave, and abandons the candidate in the same cycle when no
+total is below its best. The bests loaded for wave w are the records after
+the merge of waves 0 to w - 2 of the same MB, or 131,071 for waves 0 and 1.
+Totals only grow, and a later candidate with an equal cost never wins, so an
+abandoned candidate could not have won any record, and abandonment changes
+no result. An abandoned lane reports its candidate as not live, and its
+clock stops until its next candidate arrives.
+
+Weights
+-------
+
+The weights of a reference field are those forced for the channel by a
+configuration packet, or else those derived from field statistics.
+
+Each statistics beat carries a partial sum of the luma samples of one field
+of one channel. The engine adds the partial sums of a field (modulo 2^28;
+a 1920 x 540 field sums to at most 264,384,000, below 2^28), stores the
+field's sum S in the statistics table at the field's id, and derives, for
+each of the field's four reference fields with stored sum R:
+
+::
+
+    scale = 32                                         if R = 0
+    scale = min(floor((64 S + R) / (2 R)), 255)        otherwise
+    shift = clip(floor((32 S - scale * R + 16 N) / (32 N)), -128, 127)
+
+with N = 1,036,800 samples a field (1920 x 540). So scale is the ratio of
+the field means rounded to 1/32 and clipped to 8 bits, and shift is the
+rounded mean difference after scaling. A reference field that the
+statistics mark as absent gets scale 32 and shift 0.
+
+The derived scales and shifts of a field form one weight set, tagged with
+the channel and the field's id. The weight file keeps two sets a channel. A
+new set replaces the set of the same tag, else an empty set, else the older
+set. Each set is usable at most 28 cycles after the field's last statistics
+beat is accepted at ``mb_``.
+
+Each MB takes its channel's lambda and forced weights as they stand when its
+descriptor is accepted, in stream order. At its first wave it takes the
+derived set tagged with its channel and current field, for each enabled
+reference field that is not forced. An MB that needs a derived set waits
+until that set is present. An MB whose enabled reference fields are all
+forced, or that has none enabled, never waits. Arrival times and stalls
+therefore never change the values that an MB uses.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer
+(``hoolock_sync``) and a registered fan-out, so the registers take their
+reset values at the fourth rising edge after ``rst_n`` falls and run again
+from the fourth rising edge after it rises. ``test_mode`` takes ``rst_n`` past the synchronizer for test. Every
+flip-flop has a synchronous reset or none, so every flip-flop can be a scan
+flip-flop. A reset clears every queue, context, lambda, forced weight,
+weight set and statistics accumulator. SRAM contents are kept but count as
+undefined: a window, current MB or statistics sum is used only after it has
+been written since the reset. Results of MBs in flight are lost. While the
+logic is in reset every ready and ``res_valid`` is low.
+
+Unit structure
+--------------
+
+The data flows west to east, as the floorplan places it.
+
+- The three input streams pass registered skid buffers (``hoolock_skid``) at
+  their pins, so every ready is a flip-flop output.
+- The window loader (``hoolock_win_loader``) writes each reference field's
+  32 x 32 window into the idle bank of that field's pair, twice: once
+  word-aligned (words 0 to 127, word 4r + m holding samples 8m to 8m + 7 of
+  row r) and once shifted by four samples (words 128 to 255, samples 8m + 4
+  to 8m + 11, with samples past 31 written as 0). Any 20-column span then
+  lies in three whole words of one copy. The fill order interleaves the
+  four fields row by row, so each bank takes one beat in four.
+- The current-MB loader (``hoolock_cur_loader``) writes the MB's 16 x 16
+  luma (32 words) into the idle current-MB buffer, and passes statistics
+  beats to the statistics unit.
+- The command decoder (``hoolock_cmd_decoder``) applies configuration
+  packets to the channel registers and turns each descriptor into an MB
+  context, with the channel's lambda and forced weights, in a context queue.
+- The scheduler (``hoolock_scheduler``) starts an MB when its context,
+  window, current MB, weights and a result-queue slot are all ready, and
+  runs its waves. The candidate generator (``hoolock_cand_gen``) computes
+  each lane's candidate for the next wave during the current one: validity,
+  offsets, weights and the initial cost lambda times bits.
+- Four window streams (``hoolock_win_stream``), one a reference field, each
+  read one region from the active bank in every wave (20 rows of three words,
+  60 reads in 64 cycles) and broadcast a registered patch of 5 rows by 8
+  columns to every lane in every cycle. Each holds 12 rows of 24 samples:
+  the five rows of the current patch, the row being read, and the next
+  wave's first five rows, which it reads during the current wave's tail, so
+  that waves follow each other every 64 cycles.
+- The current-MB stream (``hoolock_cur_stream``) sends the four current
+  samples that match the patch in every cycle.
+- Each lane (``hoolock_lane``) evaluates one candidate a wave, four samples
+  a cycle, 16 rows of four cycles. It has two prediction paths: path A for
+  the single direction or the forward part, path B for the backward part of
+  symmetric candidates, which is clock-gated otherwise. Each path has a
+  horizontal stage (20 filters over the 5 x 8 patch), a vertical stage (4
+  filters), a multiply that ends in carry-save form and a stage that adds,
+  rounds, shifts and clips. The lane then averages, forms four absolute
+  differences and feeds the cost accumulator, the single-cycle loop of the
+  abandonment rule.
+- The compare unit (``hoolock_compare``) merges each wave's live candidates
+  into the 27 records, lane by lane in increasing order with a strict less
+  than test, counts invalid candidates by mode, broadcasts the records as
+  bests, and after an MB's last wave writes its header and 27 records to the
+  result queue.
+- The result unit (``hoolock_result``) holds four MBs of 28 words in its
+  queue and sends them on ``res_``.
+- The statistics unit (``hoolock_stats``) accumulates field sums, reads the
+  four reference sums of a field into registers while its beats arrive,
+  stores the sum at the field's last beat, and derives scale and shift in a
+  pipeline that accepts one field in every cycle. Its weight file
+  (``hoolock_weight_file``) keeps two sets a channel.
+
+Wave timing
+-----------
+
+A wave has 64 beats, t = 0 to 63. Beat t covers block row i = t / 4 and
+columns 4c to 4c + 3 with c = t mod 4. Its patch holds region rows i to
+i + 4 and region columns 4c to 4c + 7, which are the window samples around
+the anchor at rows ay + i - 2 to ay + i + 2 and columns ax + 4c - 2 to
+ax + 4c + 5. The scheduler announces wave w + 1 to the streams at the start
+of wave w, and starts it when wave w has ended and every stream has the
+first five rows of its region in its buffer. Each stream reads region rows
+5 to 19 of wave w and rows 0 to 4 of wave w + 1 during wave w, 60 reads in
+64 cycles, with its twelve row slots freeing as the patch moves down.
+
+The bests for wave w come from the merge of waves up to w - 2. A lane's
+results leave it a fixed number of cycles after its last beat, and the merge
+takes one cycle a lane, so the records of wave w - 2 are final well before
+wave w starts 128 cycles after wave w - 2.
+
+An MB's records are written to the result queue in the 28 cycles after its
+last merge. The next MB's first merge comes at least 64 cycles later, so the
+records are never overwritten before they are written out. The scheduler
+reserves a queue slot when it starts an MB, and the slot frees when the MB's
+last result word leaves.
+
+Timing plan
+-----------
+
+At the slow corner (SS, 0.63 V, 100 C) a stage has 673.4 ps. Less 20 ps of
+uncertainty, about 77 ps of clock-to-output and 24 ps of setup, and the 5%
+derate, about 460 ps remain for logic and wire. Every stage of the RTL is
+written for 460 ps.
+
+- Interpolation takes two stages (horizontal, vertical), weighting two (the
+  8 x 8 multiply ending in carry-save form, then the carry-propagate add
+  with the +16, shift, shift add and clip), and averaging, absolute
+  difference and the partial sum one each.
+- The cost accumulator's loop (add the partial to the running totals,
+  compare with the bests, abandon) is the one fixed single-cycle structure.
+- The patch and bests broadcasts each get a full cycle, with a repeater
+  flip-flop stage where a path is longer than about 100 um.
+- Each SRAM read is captured in a flip-flop beside the macro's pins before
+  any mux. The macro's clock-to-output of 218 ps comes from a typical-only
+  model with a 10% derate, so figures that rest on it are estimates.
+- Port budgets of 370 ps (window fill) leave about 260 ps for the first
+  stage, so every port is registered next to its pin.
+
+Memories
+--------
+
+==============================  =====  ==================  ============================================
+memory                          count  macro               use
+==============================  =====  ==================  ============================================
+reference window                8      ``fakeram_256x64``  four fields, two banks each, ping-ponged by MB
+current MB                      2      ``fakeram7_128x64`` ping-ponged by MB, 32 words of luma each
+result queue                    1      ``fakeram7_128x64`` four MBs of 28 words, 32-word slots
+statistics table                1      ``fakeram7_256x32`` 16 field sums a channel, 192 of 256 words
+==============================  =====  ==================  ============================================
+
+Every macro sits behind a wrapper (``hoolock_sram_256x64``,
+``hoolock_sram_128x64``, ``hoolock_sram_256x32``). The statistics table
+keeps 16 sums a channel, at word 16 x channel + field id, so that a B field
+with two B pictures between its references still finds all four reference
+sums (six fields between a reference pair in coding order).
+
+Floorplan
+---------
+
+We estimate 85,000 cells, about 12,000 um2 of standard cells and 7,051 um2
+of macros. At 62% utilization the core is about 30,700 um2, 222 x 139 um at
+1.6:1. The first synthesis fixes these figures.
+
+- The clock and reset enter at the southwest corner.
+- West, about 90 um wide: the eight window banks and the two current-MB
+  buffers in three columns of at most three macros (126 um of the 139 um
+  core height), with each field's pair adjacent and the pin edges facing a
+  channel, and a fourth narrow column with the statistics table at the
+  southwest. The channels hold the capture flip-flops, the row buffers and
+  the patch registers of their fields.
+- Middle: the lanes as horizontal strips, about 14 um tall, over the upper
+  116 um, fed at their west ends by the broadcast and ending at the east in
+  their cost accumulators.
+- East, about 32 um wide: the compare unit, the result queue and the result
+  pins.
+- South, a strip of about 20 um under the lanes: the command decoder and
+  scheduler, with the statistics unit at its west end beside its table.
+- North edge: the scan pins.
+
+Clocking
+--------
+
+One tree serves ``core_clk`` in both modes. A buffered trunk on the upper
+signal layers runs from the southwest pin toward the centre of the lane
+array, and a balanced tree spreads from there. The SRAM clock pins hang on
+the register tree. The targets are an insertion delay of at most 380 ps and
+a skew of at most 60 ps at every corner. The trunk alone is about 200 um.
+Clock gates (``hoolock_clock_gate``, the kit's ICG with its test enable on
+``scan_en``) stop path B of single-direction candidates, abandoned and idle
+lanes, idle streams and the statistics dividers.
+
+Scan is full scan. The flow swaps every flip-flop for its scan twin after
+the floorplan and stitches 16 chains by location after global placement,
+from ``scan_in[i]`` to ``scan_out[i]`` at the north edge, with ``scan_en``
+on a buffer tree. The shift mode runs at 100 MHz.
+
+Power
+-----
+
+The grid has M1 and M2 rails, straps on the lower signal layers and a mesh
+on M8 and M9, whose straps are the block's supply pins. Static drop is held
+to 3% on each rail, with the macros at 2 mW for each 256 x 64 and 1 mW for
+each smaller one (estimates). Signals route on M1 to M7 only.
