@@ -54,7 +54,8 @@ interleave row by row.
 
 - ``win_tuser`` is high on beat 0 and ``win_tlast`` on beat 255. A beat with
   ``win_tuser`` high restarts the beat count at 0, and a beat with
-  ``win_tlast`` high completes the MB's windows, whatever the count.
+  ``win_tlast`` high completes the MB's windows, whatever the count, and
+  the count restarts after it.
 - The n-th set of windows after reset belongs to the n-th descriptor.
 - The engine holds ``win_tready`` low while both banks of the pairs hold
   windows that are filled or in use. A bank frees when the last wave of its
@@ -89,7 +90,8 @@ bits     field         meaning
 27:0     partial sum   sum of some luma samples of the field
 =======  ============  ===============================================================
 
-``mb_tlast`` high on a statistics beat marks the field's last beat. The
+``mb_tlast`` high on a statistics beat marks the field's last beat. A
+statistics beat that names channel 12 to 15 is consumed with no effect. The
 first statistics beat of a channel after reset, or after that channel's
 last beat of a field, starts a new field. The engine takes the field id,
 present bits and reference ids from that first beat and ignores them in
@@ -189,6 +191,7 @@ bits     field       meaning
 5:0      reserved    0
 =======  ==========  ================================================================
 
+A record without a valid candidate still carries its mode and partition.
 ``res_valid`` stays high with the same word until ``res_ready`` takes it.
 
 Ordering and shared resources

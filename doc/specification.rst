@@ -142,9 +142,9 @@ candidates of each mode.
 Interpolation
 -------------
 
-The engine interpolates in two separable passes around the anchor. The 1-D
-filter for offset e over the five integer samples at -2 to +2 around a
-position is
+The engine interpolates with the standard's filters applied in both
+directions around the anchor, and rounds once. The 1-D filter for offset e
+over the five integer samples at -2 to +2 around a position is
 
 =====  ==================================  ================================
 e      taps at -2, -1, 0, +1, +2           built from
@@ -163,18 +163,21 @@ column j (0 to 15), with window samples s[row][column]:
 
 ::
 
-    h[r] = (sum over t of cx[t] * s[ay + i + r][ax + j + t] + 8) >> 4     for r = -2 .. 2
-    v    =  sum over r of cy[r] * h[r]
-    p    =  clip((v + 512) >> 10, 0, 255)
+    v = sum over r and t of cy[r] * cx[t] * s[ay + i + r][ax + j + t]     r, t = -2 .. 2
+    p = clip((v + 8192) >> 14, 0, 255)
 
 cx and cy are the sets of the offsets ex and ey, and >> is an arithmetic
-shift. The horizontal result h lies in -510 to 2550 (13 bits signed) and v in
-20 bits signed. At integer positions p equals the sample, and at the
-horizontal and vertical half positions p equals the standard's
-(sum + 4) >> 3 of the (-1, 5, 5, -1) filter. At the diagonal and quarter
-positions the rounding of h after the first pass is the engine's own, so the
-prediction can differ from a decoder's by one step there. Mode decision
-takes the winners' vectors and compensates with the decoder's own process.
+shift. The one-way sums lie in -8,160 to 40,800 (17 bits signed) and v in 24
+bits signed. No intermediate result is rounded, so the two directions can be
+filtered in either order. At integer positions p equals the sample, and at
+the horizontal and vertical half positions p equals the standard's
+(sum + 4) >> 3 of the (-1, 5, 5, -1) filter. Where only one offset is
+non-zero, which holds for every single-direction candidate and every forward
+part, p is (sum + 64) >> 7 of the one 1-D filter. The backward part of a
+symmetric candidate can have both offsets non-zero. At the quarter positions
+the prediction can differ from a decoder's by one step, since the decoder
+rounds some half samples first. Mode decision takes the winners' vectors and
+compensates with the decoder's own process.
 
 Weighting
 ---------
@@ -274,8 +277,8 @@ statistics mark as absent gets scale 32 and shift 0.
 
 The derived scales and shifts of a field form one weight set, tagged with
 the channel and the field's id. The weight file keeps two sets a channel. A
-new set replaces the set of the same tag, else an empty set, else the older
-set. Each set is usable at most 28 cycles after the field's last statistics
+new set replaces the set of the same tag, else an empty set, else the set
+written longer ago. Each set is usable at most 28 cycles after the field's last statistics
 beat is accepted at ``mb_``.
 
 Each MB takes its channel's lambda and forced weights as they stand when its
@@ -337,10 +340,11 @@ The data flows west to east, as the floorplan places it.
 - Each lane (``hoolock_lane``) evaluates one candidate a wave, four samples
   a cycle, 16 rows of four cycles. It has two prediction paths: path A for
   the single direction or the forward part, path B for the backward part of
-  symmetric candidates, which is clock-gated otherwise. Each path has a
-  horizontal stage (20 filters over the 5 x 8 patch), a vertical stage (4
-  filters), a multiply that ends in carry-save form and a stage that adds,
-  rounds, shifts and clips. The lane then averages, forms four absolute
+  symmetric candidates, which is clock-gated otherwise. Path A filters in
+  one direction only (four 1-D filters over a row or a column of the
+  patch). Path B filters the eight patch columns vertically and then the
+  four outputs horizontally. Each path ends with a multiply in carry-save
+  form and a stage that adds, rounds, shifts and clips. The lane then averages, forms four absolute
   differences and feeds the cost accumulator, the single-cycle loop of the
   abandonment rule.
 - The compare unit (``hoolock_compare``) merges each wave's live candidates
@@ -388,7 +392,7 @@ uncertainty, about 77 ps of clock-to-output and 24 ps of setup, and the 5%
 derate, about 460 ps remain for logic and wire. Every stage of the RTL is
 written for 460 ps.
 
-- Interpolation takes two stages (horizontal, vertical), weighting two (the
+- Interpolation takes two stages (one per direction), weighting two (the
   8 x 8 multiply ending in carry-save form, then the carry-propagate add
   with the +16, shift, shift add and clip), and averaging, absolute
   difference and the partial sum one each.

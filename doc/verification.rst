@@ -12,12 +12,13 @@ order, and ends each run with BENCH PASS or BENCH FAIL.
 Case files
 ----------
 
-Every case folder holds five files of hexadecimal words, one a line.
+Every case folder holds five files of hexadecimal words, one a line, after
+a first comment line that names the generator.
 
 ============  ======  ==================================================================
 file          digits  contents of each line
 ============  ======  ==================================================================
-counts.hex    8       four lines: the numbers of lines of cmd, win, mb and res
+counts.hex    8       four lines: the numbers of data lines of cmd, win, mb and res
 cmd.hex       16      one command beat
 win.hex       33      bit 129 ``win_tuser``, bit 128 ``win_tlast``, bits 127:0 ``win_tdata``
 mb.hex        21      bits 83:68 gate, bit 65 ``mb_tuser``, bit 64 ``mb_tlast``, bits 63:0 ``mb_tdata``
