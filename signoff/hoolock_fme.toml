@@ -1,0 +1,49 @@
+include = "signoff/hoolock_fme.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/hoolock_fme.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+# TEST LOGIC
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the test controls are held off in functional operation"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test, test_mode takes rst_n past the synchronizer and the tester controls it directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the asynchronous reset input goes through the two-stage synchronizer in hoolock_sync"
