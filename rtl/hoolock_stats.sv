@@ -31,8 +31,9 @@ module hoolock_stats
 );
 
   localparam int SUM_WIDTH = 28;
-  localparam int STAGES = 12;              // derivation registers, from the captured sums to the set
-  localparam int SET_CYCLES = STAGES + 2;  // accepted last beat to the write of its set
+  localparam int STEPS = 2;                // quotient bits a divider stage
+  localparam int STAGES = 8 / STEPS + 2;   // derivation registers, from the closed sum to the set
+  localparam int SET_CYCLES = STAGES + 1;  // accepted last beat to the write of its set
   localparam int PIN_CYCLES = 2;           // mb_ pins to st_, through the skid and the loader
   localparam int BOUND_CYCLES = 28;
 
@@ -86,6 +87,7 @@ module hoolock_stats
   // INPUT REGISTER
   logic [CHANNELS-1:0]  beat_select_q;
   logic                 beat_last_q;
+  logic [3:0]           beat_channel_q;
   logic [3:0]           beat_field_q;
   logic [FIELDS-1:0]    beat_present_q;
   logic [3:0]           beat_reference_q [FIELDS];
@@ -101,6 +103,7 @@ module hoolock_stats
 
   always_ff @(posedge clk) begin
     beat_last_q <= st_last;
+    beat_channel_q <= beat_channel;
     beat_field_q <= beat_field;
     beat_present_q <= beat_present;
     beat_reference_q <= beat_reference;
@@ -108,45 +111,106 @@ module hoolock_stats
   end
 
   // CHANNEL STATE
-  // Every channel adds its own beats, so no channel mux sits in the loop. The sum wraps modulo 2^28.
+  // One adder serves every channel. The sum wraps modulo 2^28.
   logic [CHANNELS-1:0]  open_q;
-  logic [SUM_WIDTH-1:0] sum_q [CHANNELS];
-  logic [3:0]           field_q [CHANNELS];
-  logic [FIELDS-1:0]    present_q [CHANNELS];
-  logic [3:0]           reference_q [CHANNELS][FIELDS];
-  logic [SUM_WIDTH-1:0] reference_sum_q [CHANNELS][FIELDS];
-  logic [FIELDS-1:0]    pending_q [CHANNELS];       // reference sums still to read
-  logic [CHANNELS-1:0]  close_select_q;             // channel whose sum is complete
+  logic [SUM_WIDTH-1:0] sum [CHANNELS];
+  logic [3:0]           field [CHANNELS];
+  logic [FIELDS-1:0]    present [CHANNELS];
+  logic [SUM_WIDTH-1:0] reference_slot [CHANNELS][FIELDS];   // reference id in bits 3:0 until the sum returns
+  logic [FIELDS-1:0]    pending_q [CHANNELS];                // reference sums still to read
+  logic [CHANNELS-1:0]  opening;                             // first beat of a field in the input register
+  logic                 ending;                              // last beat of a field in the input register
+  logic [FIELDS-1:0]    returning [CHANNELS];
+  logic [SUM_WIDTH-1:0] running;
+  logic [SUM_WIDTH-1:0] total;
 
-  always_ff @(posedge clk) begin
+  assign opening = beat_select_q & ~open_q;
+  assign ending = (|beat_select_q) & beat_last_q;
+
+  always_comb begin
+    running = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (beat_select_q[c]) begin
-        sum_q[c] <= open_q[c] ? sum_q[c] + beat_sum_q : beat_sum_q;
-        if (!open_q[c]) begin
-          field_q[c] <= beat_field_q;
-          present_q[c] <= beat_present_q;
-          reference_q[c] <= beat_reference_q;
-        end
+      if (beat_select_q[c] && open_q[c]) begin
+        running = running | sum[c];
       end
+    end
+  end
+
+  assign total = running + beat_sum_q;
+
+  // Each channel's registers load through their own clock gates, which take the place of load enables.
+  // test_enable opens every gate, so these registers hold their values only while it is low.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
+    logic                 sum_clk;
+    logic                 head_clk;
+    logic [SUM_WIDTH-1:0] sum_q;
+    logic [3:0]           field_q;
+    logic [FIELDS-1:0]    present_q;
+
+    hoolock_clock_gate u_sum_gate (
+      .clk         (clk),
+      .enable      (beat_select_q[c]),
+      .test_enable (test_enable),
+      .gated_clk   (sum_clk)
+    );
+
+    hoolock_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (opening[c]),
+      .test_enable (test_enable),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge sum_clk) begin
+      sum_q <= total;
+    end
+
+    always_ff @(posedge head_clk) begin
+      field_q <= beat_field_q;
+      present_q <= beat_present_q;
+    end
+
+    assign sum[c] = sum_q;
+    assign field[c] = field_q;
+    assign present[c] = present_q;
+
+    for (genvar k = 0; k < FIELDS; k++) begin : g_slot
+      logic                 slot_clk;
+      logic [SUM_WIDTH-1:0] slot_q;
+
+      hoolock_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (opening[c] | returning[c][k]),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_q[SUM_WIDTH-1:4] <= rd_data[SUM_WIDTH-1:4];
+        slot_q[3:0] <= returning[c][k] ? rd_data[3:0] : beat_reference_q[k];
+      end
+
+      assign reference_slot[c][k] = slot_q;
     end
   end
 
   // REFERENCE READS
   // Writes take the table first. A read is granted a cycle ahead of its rd_en, so no read is granted
-  // while a complete sum waits for capture, as its write follows in the next cycle.
-  logic [CHANNELS-1:0] request;
-  logic [FIELDS-1:0]   slot [CHANNELS];                // lowest pending reference, one-hot
-  logic [3:0]          slot_reference [CHANNELS];
-  logic [1:0]          slot_index [CHANNELS];
-  logic [CHANNELS-1:0] above_q;                        // round-robin: channels after the last grant
-  logic [CHANNELS-1:0] eligible;
-  logic [CHANNELS-1:0] grant;
-  logic [CHANNELS-1:0] above_next;
-  logic                issue;
-  logic [3:0]          grant_channel;
-  logic [3:0]          grant_reference;
-  logic [1:0]          grant_slot;
-  logic [FIELDS-1:0]   pending_next [CHANNELS];
+  // while a complete sum waits for its write in the next cycle.
+  logic [CHANNELS-1:0]  request;
+  logic [FIELDS-1:0]    slot [CHANNELS];               // lowest pending reference, one-hot
+  logic [3:0]           slot_reference [CHANNELS];
+  logic [1:0]           slot_index [CHANNELS];
+  logic [CHANNELS-1:0]  above_q;                       // round-robin: channels after the last grant
+  logic [CHANNELS-1:0]  eligible;
+  logic [CHANNELS-1:0]  grant;
+  logic [CHANNELS-1:0]  above_next;
+  logic                 issue;
+  logic [3:0]           grant_channel;
+  logic [3:0]           grant_reference;
+  logic [1:0]           grant_slot;
+  logic [FIELDS-1:0]    pending_next [CHANNELS];
+  logic [STAGES-1:0]    valid_q;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -156,7 +220,7 @@ module hoolock_stats
       slot_index[c] = '0;
       for (int k = 0; k < FIELDS; k++) begin
         if (slot[c][k]) begin
-          slot_reference[c] = slot_reference[c] | reference_q[c][k];
+          slot_reference[c] = slot_reference[c] | reference_slot[c][k][3:0];
           slot_index[c] = slot_index[c] | 2'(k);
         end
       end
@@ -164,7 +228,7 @@ module hoolock_stats
   end
 
   assign eligible = |(request & above_q) ? request & above_q : request;
-  assign issue = |request & ~(|close_select_q);
+  assign issue = |request & ~valid_q[0];
   assign grant = issue ? eligible & (~eligible + 12'd1) : '0;
 
   assign above_next = ~(grant | (grant - 12'd1));
@@ -196,13 +260,11 @@ module hoolock_stats
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= '0;
-      close_select_q <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         pending_q[c] <= '0;
       end
       above_q <= '0;
     end else begin
-      close_select_q <= beat_last_q ? beat_select_q : '0;
       for (int c = 0; c < CHANNELS; c++) begin
         if (beat_select_q[c]) begin
           open_q[c] <= ~beat_last_q;
@@ -233,13 +295,18 @@ module hoolock_stats
   end
 
   // Reads of a channel run from its pending bits to the cycle its data is stored. The state is built
-  // a cycle ahead, so the ready sees it from a register.
+  // a cycle ahead, so the ready sees it from a register. A late return of a field that broke the rules
+  // is dropped where the next field's reference id waits in the slot.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       reading_next[c] = |pending_next[c];
       reading_next[c] = reading_next[c] | grant[c];
       reading_next[c] = reading_next[c] | (rd_en & (rd_addr[7:4] == 4'(c)));
       reading_next[c] = reading_next[c] | (return_valid_q[0] & (return_channel_q[0] == 4'(c)));
+      for (int k = 0; k < FIELDS; k++) begin
+        returning[c][k] = return_valid_q[1] && return_channel_q[1] == 4'(c) && return_slot_q[1] == 2'(k);
+        returning[c][k] = returning[c][k] && !pending_q[c][k] && !opening[c];
+      end
     end
   end
 
@@ -250,55 +317,45 @@ module hoolock_stats
     return_slot_q[0] <= read_slot_q;
     return_channel_q[1] <= return_channel_q[0];
     return_slot_q[1] <= return_slot_q[0];
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int k = 0; k < FIELDS; k++) begin
-        if (return_valid_q[1] && return_channel_q[1] == 4'(c) && return_slot_q[1] == 2'(k)) begin
-          reference_sum_q[c][k] <= rd_data[SUM_WIDTH-1:0];
-        end
-      end
-    end
   end
 
   // DERIVATION PIPELINE
   // The pipeline never stalls. Its clock runs while a field is entering or inside it.
-  logic [STAGES-1:0]    valid_q;
   logic [7:0]           tag_q [STAGES];             // channel and field
   logic                 pipeline_enable;
   logic                 pipeline_clk;
   logic [SUM_WIDTH-1:0] stage_sum_q;
   logic [SUM_WIDTH-1:0] stage_reference_sum_q [FIELDS];
   logic [FIELDS-1:0]    stage_present_q;
+  logic [SUM_WIDTH-1:0] written_sum_q;
   logic [31:0]          set_scale;
   logic [31:0]          set_shift;
 
-  logic [SUM_WIDTH-1:0] close_sum;
   logic [SUM_WIDTH-1:0] close_reference_sum [FIELDS];
   logic [FIELDS-1:0]    close_present;
-  logic [3:0]           close_channel;
   logic [3:0]           close_field;
 
+  // A field of one beat takes its field id and present bits from the beat itself.
   always_comb begin
-    close_sum = '0;
-    close_present = '0;
-    close_channel = '0;
-    close_field = '0;
+    close_present = beat_present_q;
+    close_field = beat_field_q;
     for (int k = 0; k < FIELDS; k++) begin
       close_reference_sum[k] = '0;
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      if (close_select_q[c]) begin
-        close_sum = close_sum | sum_q[c];
-        close_present = close_present | present_q[c];
-        close_channel = close_channel | 4'(c);
-        close_field = close_field | field_q[c];
+      if (beat_select_q[c]) begin
         for (int k = 0; k < FIELDS; k++) begin
-          close_reference_sum[k] = close_reference_sum[k] | reference_sum_q[c][k];
+          close_reference_sum[k] = close_reference_sum[k] | reference_slot[c][k];
+        end
+        if (open_q[c]) begin
+          close_present = present[c];
+          close_field = field[c];
         end
       end
     end
   end
 
-  assign pipeline_enable = (|close_select_q) | (|valid_q[STAGES-2:0]);
+  assign pipeline_enable = ending | (|valid_q[STAGES-2:0]);
 
   hoolock_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -311,22 +368,25 @@ module hoolock_stats
     if (rst) begin
       valid_q <= '0;
     end else begin
-      valid_q <= {valid_q[STAGES-2:0], |close_select_q};
+      valid_q <= {valid_q[STAGES-2:0], ending};
     end
   end
 
   always_ff @(posedge pipeline_clk) begin
-    stage_sum_q <= close_sum;
+    stage_sum_q <= total;
     stage_reference_sum_q <= close_reference_sum;
     stage_present_q <= close_present;
-    tag_q[0] <= {close_channel, close_field};
+    written_sum_q <= stage_sum_q;
+    tag_q[0] <= {beat_channel_q, close_field};
     for (int s = 1; s < STAGES; s++) begin
       tag_q[s] <= tag_q[s-1];
     end
   end
 
   for (genvar k = 0; k < FIELDS; k++) begin : g_reference
-    hoolock_stats_divider u_divider (
+    hoolock_stats_divider #(
+      .STEPS (STEPS)
+    ) u_divider (
       .clk           (pipeline_clk),
       .sum           (stage_sum_q),
       .reference_sum (stage_reference_sum_q[k]),
@@ -336,15 +396,16 @@ module hoolock_stats
     );
   end
 
-  // The first stage also carries the table write of the field's sum.
-  assign wr_en = valid_q[0];
-  assign wr_addr = tag_q[0];
-  assign wr_data = {4'd0, stage_sum_q};
+  // The sum is written a cycle after it is complete, the cycle that the read arbiter leaves free.
+  assign wr_en = valid_q[1];
+  assign wr_addr = tag_q[1];
+  assign wr_data = {4'd0, written_sum_q};
 
   // WEIGHT FILE
   hoolock_weight_file u_weight_file (
     .clk            (clk),
     .rst            (rst),
+    .test_enable    (test_enable),
     .write          (valid_q[STAGES-1]),
     .write_channel  (tag_q[STAGES-1][7:4]),
     .write_field    (tag_q[STAGES-1][3:0]),

@@ -1,7 +1,9 @@
 // Weight scale and shift of one reference field, derived from the field and reference sums.
 module hoolock_stats_divider
   import hoolock_pkg::*;
-(
+#(
+  parameter int STEPS = 2                 // quotient bits a stage, 1, 2, 4 or 8
+) (
   input  logic        clk,
   input  logic [27:0] sum,
   input  logic [27:0] reference_sum,
@@ -13,144 +15,181 @@ module hoolock_stats_divider
   // CONSTANTS
   localparam longint UNIT = 32 * longint'(FIELD_SAMPLES);     // divisor of the shift, 32 N
   localparam logic [33:0] ROUNDING = 34'(16 * FIELD_SAMPLES);
+  localparam logic [33:0] SHIFT_LIMIT = 34'(128 * UNIT);
+  localparam logic [34:0] SHIFT_CLIPPED = 35'(127 * UNIT);
   localparam logic [27:0] HALF_UNIT = 28'(UNIT / 2);
+
+  localparam logic [1:0] MODE_RATIO = 2'd0;     // scale from the quotient, shift from the remainder
+  localparam logic [1:0] MODE_FULL = 2'd1;      // scale 255, shift from the quotient
+  localparam logic [1:0] MODE_EMPTY = 2'd2;     // reference sum 0, scale 32, shift from the quotient
+  localparam logic [1:0] MODE_ABSENT = 2'd3;    // scale 32, shift 0
 
   // OPERANDS
   // An unsaturated scale leaves 32 S - scale R = (r - R) / 2, with r the remainder of the scale division,
   // so its shift lies in -4 to 4 and is read from r at the end. A high ratio (64 S >= 511 R, R = 0
-  // included) fixes the scale at 255 or 32 and leaves the numerator 32 S - 255 R + 16 N in 0 to 2^34,
-  // so the same stages divide that numerator by 32 N instead.
+  // included) fixes the scale at 255 or 32, and the same stages then divide 32 S - 255 R + 16 N by 32 N,
+  // clipped to 127 beforehand so that the quotient is the shift.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [37:0] excess;            // 64 S + R - 512 R, of which only the sign is used
+  logic [34:0] dividend;          // bits 5:0 are those of R
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [34:0] dividend;
   logic [33:0] numerator;
   logic        high_ratio;
+  logic [1:0]  mode;
 
   assign excess = {4'd0, sum, 6'd0} + {10'd0, reference_sum} - {1'b0, reference_sum, 9'd0};
   assign high_ratio = ~excess[37];
-  assign dividend = {1'b0, sum, 6'd0} + {7'd0, reference_sum};
   assign numerator = {1'b0, sum, 5'd0} + ROUNDING + {6'd0, reference_sum} - {reference_sum[25:0], 8'd0};
 
-  logic [34:0] dividend_q;
-  logic [27:0] divisor_q;         // quotient bit k compares with divisor << (k + 1)
-  logic        high_ratio_q;
-  logic        zero_q;
-  logic        present_q;
+  always_comb begin
+    if (!high_ratio) begin
+      dividend = {1'b0, sum, 6'd0} + {7'd0, reference_sum};
+    end else if (numerator >= SHIFT_LIMIT) begin
+      dividend = SHIFT_CLIPPED;
+    end else begin
+      dividend = {1'b0, numerator};
+    end
+    if (!present) begin
+      mode = MODE_ABSENT;
+    end else if (reference_sum == 28'd0) begin
+      mode = MODE_EMPTY;
+    end else if (high_ratio) begin
+      mode = MODE_FULL;
+    end else begin
+      mode = MODE_RATIO;
+    end
+  end
+
+  // The low six bits of the dividend equal those of R, so they are taken back from the divisor where a
+  // step first needs them. With the constant divisor they never reach a compare.
+  logic [34:6] entry_upper_q;
+  logic [27:0] entry_divisor_q;
+  logic [1:0]  entry_mode_q;
 
   always_ff @(posedge clk) begin
-    dividend_q <= high_ratio ? {1'b0, numerator} : dividend;
-    divisor_q <= high_ratio ? HALF_UNIT : reference_sum;
-    high_ratio_q <= high_ratio;
-    zero_q <= reference_sum == 28'd0;
-    present_q <= present;
+    entry_upper_q <= dividend[34:6];
+    entry_divisor_q <= high_ratio ? HALF_UNIT : reference_sum;
+    entry_mode_q <= mode;
   end
 
   // DIVISION
-  // The remainder entering bit k is below divisor << (k + 2), so below 2^(30 + k).
-  for (genvar k = 7; k >= 0; k = k - 1) begin : g_bit
-    localparam int REM_IN = (30 + k < 35) ? 30 + k : 35;
-    localparam int REM_OUT = (29 + k < 35) ? 29 + k : 35;
-    localparam int PART = 29 + k;
-    localparam int WIDE = (PART > REM_IN) ? PART : REM_IN;
+  // Step k compares with divisor << (k + 1). The remainder entering it is below divisor << (k + 2), so
+  // below 2^(30 + k), and its bits k + 1 and down are still those of the dividend.
+  for (genvar k = 7; k >= 0; k = k - 1) begin : g_step
+    localparam int IN_WIDTH = (30 + k < 35) ? 30 + k : 35;
+    localparam int OUT_WIDTH = (29 + k < 35) ? 29 + k : 35;
+    localparam int IN_LOW = (k + 2 < 6) ? k + 2 : 6;
+    localparam int OUT_LOW = (k + 1 < 6) ? k + 1 : 6;
+    localparam int PART = IN_WIDTH - k - 1;
+    localparam int WIDE = ((PART > 28) ? PART : 28) + 1;
 
-    logic [REM_IN-1:0] remainder_in;
-    logic [27:0]       divisor_in;
-    logic              high_ratio_in;
-    logic              zero_in;
-    logic              present_in;
-    logic              over_in;
-    logic [WIDE:0]     difference;
-    logic              fits;
+    logic [IN_WIDTH-1:0]        remainder_in;
+    logic [27:0]                divisor_in;
+    logic [7:0]                 quotient_in;
+    logic [1:0]                 mode_in;
+    logic [WIDE-1:0]            difference;
+    logic                       fits;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [OUT_WIDTH-1:0]       remainder_next;   // the low bits are those of the divisor
+    logic [7:0]                 quotient_next;    // bits below k are zero
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    logic [REM_OUT-1:0] remainder;
-    logic [7:k]         quotient;
-    logic [27:0]        divisor;
-    logic               high_ratio_bit;
-    logic               zero;
-    logic               present_bit;
-    logic               over;
+    logic [OUT_WIDTH-1:OUT_LOW] upper;
+    logic [27:0]                divisor;
+    logic [7:0]                 quotient;
+    logic [1:0]                 mode_out;
 
     if (k == 7) begin : g_first
-      assign remainder_in = dividend_q;
-      assign divisor_in = divisor_q;
-      assign high_ratio_in = high_ratio_q;
-      assign zero_in = zero_q;
-      assign present_in = present_q;
-      assign over_in = {2'd0, dividend_q} >= {divisor_q, 9'd0};
+      assign remainder_in = {entry_upper_q[IN_WIDTH-1:IN_LOW], entry_divisor_q[IN_LOW-1:0]};
+      assign divisor_in = entry_divisor_q;
+      assign quotient_in = '0;
+      assign mode_in = entry_mode_q;
     end else begin : g_next
-      assign remainder_in = g_bit[k+1].remainder;
-      assign divisor_in = g_bit[k+1].divisor;
-      assign high_ratio_in = g_bit[k+1].high_ratio_bit;
-      assign zero_in = g_bit[k+1].zero;
-      assign present_in = g_bit[k+1].present_bit;
-      assign over_in = g_bit[k+1].over;
+      assign remainder_in = {g_step[k+1].upper[IN_WIDTH-1:IN_LOW], g_step[k+1].divisor[IN_LOW-1:0]};
+      assign divisor_in = g_step[k+1].divisor;
+      assign quotient_in = g_step[k+1].quotient;
+      assign mode_in = g_step[k+1].mode_out;
     end
 
-    assign difference = {1'b0, WIDE'(remainder_in)} - {1'b0, WIDE'({divisor_in, {(k + 1){1'b0}}})};
-    assign fits = ~difference[WIDE];
+    assign difference = WIDE'(remainder_in[IN_WIDTH-1:k+1]) - WIDE'(divisor_in);
+    assign fits = ~difference[WIDE-1];
 
-    always_ff @(posedge clk) begin
-      remainder <= fits ? REM_OUT'(difference) : REM_OUT'(remainder_in);
-      divisor <= divisor_in;
-      high_ratio_bit <= high_ratio_in;
-      zero <= zero_in;
-      present_bit <= present_in;
-      over <= over_in;
+    always_comb begin
+      remainder_next = OUT_WIDTH'(remainder_in);
+      quotient_next = quotient_in;
+      if (fits) begin
+        remainder_next[OUT_WIDTH-1:k+1] = difference[OUT_WIDTH-k-2:0];
+        quotient_next[k] = 1'b1;
+      end
     end
 
-    if (k == 7) begin : g_top_bit
+    // A register follows every STEPS-th step.
+    if (k % STEPS == 0) begin : g_register
+      logic [OUT_WIDTH-1:OUT_LOW] upper_q;
+      logic [27:0]                divisor_q;
+      logic [7:k]                 quotient_q;
+      logic [1:0]                 mode_q;
+
       always_ff @(posedge clk) begin
-        quotient <= fits;
+        upper_q <= remainder_next[OUT_WIDTH-1:OUT_LOW];
+        divisor_q <= divisor_in;
+        quotient_q <= quotient_next[7:k];
+        mode_q <= mode_in;
       end
-    end else begin : g_lower_bit
-      always_ff @(posedge clk) begin
-        quotient <= {g_bit[k+1].quotient, fits};
+
+      assign upper = upper_q;
+      assign divisor = divisor_q;
+      always_comb begin
+        quotient = '0;
+        quotient[7:k] = quotient_q;
       end
+      assign mode_out = mode_q;
+    end else begin : g_through
+      assign upper = remainder_next[OUT_WIDTH-1:OUT_LOW];
+      assign divisor = divisor_in;
+      assign quotient = quotient_next;
+      assign mode_out = mode_in;
     end
   end
 
   // SELECTION
-  logic [28:0] excess_q;          // r - R
-  logic [7:0]  scale_q;
-  logic [7:0]  high_shift_q;
-  logic        low_ratio_q;
-
-  always_ff @(posedge clk) begin
-    excess_q <= g_bit[0].remainder - {1'b0, g_bit[0].divisor};
-    if (!g_bit[0].present_bit || g_bit[0].zero) begin
-      scale_q <= 8'd32;
-    end else if (g_bit[0].high_ratio_bit) begin
-      scale_q <= 8'd255;
-    end else begin
-      scale_q <= g_bit[0].quotient;
-    end
-    if (!g_bit[0].present_bit) begin
-      high_shift_q <= 8'd0;
-    end else if (g_bit[0].over || g_bit[0].quotient[7]) begin
-      high_shift_q <= 8'd127;
-    end else begin
-      high_shift_q <= g_bit[0].quotient;
-    end
-    low_ratio_q <= g_bit[0].present_bit & ~g_bit[0].high_ratio_bit;
-  end
-
-  // LOW RATIO SHIFT
   // The shift is at least m when r - R >= (2m - 1) 32 N, for m from -3 to 4.
-  logic [7:0] low_shift;
+  logic [28:0] remainder;
+  logic [29:0] spread;            // r - R
+  logic [7:0]  ratio_shift;
+
+  assign remainder = {g_step[0].upper, g_step[0].divisor[0]};
+  assign spread = {1'b0, remainder} - {2'd0, g_step[0].divisor};
 
   always_comb begin
-    low_shift = -8'sd4;
+    ratio_shift = -8'sd4;
     for (int m = 0; m < 8; m++) begin
-      if ($signed(excess_q) >= $signed(29'((2 * m - 7) * UNIT))) begin
-        low_shift = low_shift + 8'd1;
+      if ($signed(spread) >= $signed(30'((2 * m - 7) * UNIT))) begin
+        ratio_shift = ratio_shift + 8'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    scale <= scale_q;
-    shift <= low_ratio_q ? low_shift : high_shift_q;
+  // The selection feeds the weight file's set registers directly.
+  always_comb begin
+    case (g_step[0].mode_out)
+      MODE_RATIO: begin
+        scale = g_step[0].quotient;
+        shift = ratio_shift;
+      end
+      MODE_FULL: begin
+        scale = 8'd255;
+        shift = g_step[0].quotient;
+      end
+      MODE_EMPTY: begin
+        scale = 8'd32;
+        shift = g_step[0].quotient;
+      end
+      default: begin
+        scale = 8'd32;
+        shift = 8'd0;
+      end
+    endcase
   end
 
 endmodule
