@@ -16,10 +16,11 @@
   "rtl/hoolock_stats_divider.sv",
   "rtl/hoolock_weight_file.sv",
   "rtl/hoolock_stats.sv",
-  "rtl/hoolock_interp_row.sv",
-  "rtl/hoolock_interp_column.sv",
+  "rtl/hoolock_interp_filter.sv",
   "rtl/hoolock_weight_mult.sv",
-  "rtl/hoolock_lane_path.sv",
+  "rtl/hoolock_lane_weight.sv",
+  "rtl/hoolock_lane_path_a.sv",
+  "rtl/hoolock_lane_path_b.sv",
   "rtl/hoolock_cost_acc.sv",
   "rtl/hoolock_lane.sv",
   "rtl/hoolock_cmd_decoder.sv",

@@ -82,8 +82,8 @@ module hoolock_cur_loader (
       end
     end
 
-    a_release_full: assert property (@(posedge clk) disable iff (rst) cur_release[b] |-> cur_full[b]);
-    a_write_idle: assert property (@(posedge clk) disable iff (rst) wr_en[b] |-> !cur_full[b]);
+    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) cur_release[b] |-> cur_full[b]);
+    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) wr_en[b] |-> !cur_full[b]);
   end
 
 endmodule

@@ -148,7 +148,7 @@ module hoolock_cur_stream (
   end
 
   // CHECKS
-  a_start_primed: assert property (@(posedge clk) disable iff (rst) wave_start |-> primed && !run);
-  a_announce_once: assert property (@(posedge clk) disable iff (rst) ann_valid |-> !fetch && !held);
+  a_start_primed: assert property (@(posedge clk) disable iff (rst !== 1'b0) wave_start |-> primed && !run);
+  a_announce_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) ann_valid |-> !fetch && !held);
 
 endmodule

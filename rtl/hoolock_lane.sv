@@ -314,15 +314,15 @@ module hoolock_lane
   );
 
   // ASSERTIONS
-  backward_field: assert property (@(posedge clk) disable iff (rst)
+  backward_field: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       beat_valid && beat_first && param[0] && param[1] |-> param[27]);
 
   // Path A filters in one direction only.
-  cross_point: assert property (@(posedge clk) disable iff (rst)
+  cross_point: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       beat_valid && beat_first && param[0] |-> param[6:4] == 3'd0 || param[9:7] == 3'd0);
 
   // The filters know offsets -2 to 2 only.
-  offsets_in_range: assert property (@(posedge clk) disable iff (rst)
+  offsets_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       beat_valid && beat_first && param[0] |-> param[6:4] != 3'b100 && param[9:7] != 3'b100
           && param[6:4] != 3'b101 && param[9:7] != 3'b101
           && (!param[1] || (param[30:28] != 3'b100 && param[33:31] != 3'b100

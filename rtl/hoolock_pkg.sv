@@ -1,8 +1,8 @@
-// Sizes and constants shared by the Hoolock-FME units.
+// Sizes, constants and context types shared by the Hoolock-FME units.
 package hoolock_pkg;
 
   // SIZING
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int CANDIDATES = 54;
   localparam int WAVES = (CANDIDATES + LANES - 1) / LANES;
   localparam int BEATS = 64;
@@ -24,5 +24,64 @@ package hoolock_pkg;
   // LANE PARAMETER
   localparam int PARAM_WIDTH = 70;
   localparam int RESULT_WORDS = 28;
+  localparam int LANE_RESULT_DELAY = 8;        // cycles from beat 63 at a lane's inputs to result_valid
+
+  // CANDIDATES AND VECTORS
+  localparam int INDEX_WIDTH = 6;
+  localparam logic [INDEX_WIDTH-1:0] INDEX_NONE = '1;
+  localparam int VECTOR_WIDTH = 14;
+  localparam int RESULT_SLOTS = 4;
+
+  // MODES
+  localparam logic [1:0] MODE_FORWARD = 2'd0;
+  localparam logic [1:0] MODE_BACKWARD = 2'd1;
+  localparam logic [1:0] MODE_SYMMETRIC = 2'd2;
+
+  // COMMAND TYPES
+  localparam logic [1:0] CMD_DESCRIPTOR = 2'd0;
+  localparam logic [1:0] CMD_LAMBDA = 2'd1;
+  localparam logic [1:0] CMD_OVERRIDE = 2'd2;
+
+  // MB CONTEXT
+  // One reference field of a descriptor, with the weights that the channel forces.
+  typedef struct packed {
+    logic        enable;
+    logic [4:0]  distance;
+    logic [4:0]  wx;
+    logic [4:0]  wy;
+    logic [10:0] mvx;
+    logic [10:0] mvy;
+    logic [12:0] pmvx;
+    logic [12:0] pmvy;
+    logic        force_weight;
+    logic [7:0]  scale;
+    logic [7:0]  shift;
+  } ref_context_t;
+
+  typedef struct packed {
+    logic [3:0]   channel;
+    logic [3:0]   field;
+    logic [15:0]  mb_id;
+    logic [7:0]   lambda;
+    ref_context_t [FIELDS-1:0] refs;
+  } mb_context_t;
+
+  // WAVE DESCRIPTION
+  // Per lane the compare unit gets validity and the vector, since index, mode and existence follow from the
+  // base index.
+  typedef struct packed {
+    logic                    valid;
+    logic [VECTOR_WIDTH-1:0] mvx;
+    logic [VECTOR_WIDTH-1:0] mvy;
+  } lane_desc_t;
+
+  typedef struct packed {
+    logic                   first;
+    logic                   last;
+    logic [INDEX_WIDTH-1:0] base;
+    logic [15:0]            mb_id;
+    logic [3:0]             channel;
+    logic [3:0]             field;
+  } wave_desc_t;
 
 endpackage

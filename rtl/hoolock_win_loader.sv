@@ -165,8 +165,8 @@ module hoolock_win_loader
       end
     end
 
-    a_release_full: assert property (@(posedge clk) disable iff (rst) win_release[b] |-> win_full[b]);
-    a_write_idle: assert property (@(posedge clk) disable iff (rst) (wr_en[b] | wr_en[2+b] | wr_en[4+b] | wr_en[6+b]) |-> !win_full[b]);
+    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) win_release[b] |-> win_full[b]);
+    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (wr_en[b] | wr_en[2+b] | wr_en[4+b] | wr_en[6+b]) |-> !win_full[b]);
   end
 
 endmodule

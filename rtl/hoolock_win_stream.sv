@@ -321,9 +321,9 @@ module hoolock_win_stream
   end
 
   // CHECKS
-  a_start_primed: assert property (@(posedge clk) disable iff (rst) wave_start |-> primed && !run);
-  a_start_clean: assert property (@(posedge clk) disable iff (rst) wave_start |-> !fetch_done);
-  a_row5_late: assert property (@(posedge clk) disable iff (rst) fetch_read && fetch_row == 3'd5 |-> !(load && t < 6'd56));
-  a_announce_once: assert property (@(posedge clk) disable iff (rst) ann_valid |-> !fetch && !fetch_done && !held && !idle_ready);
+  a_start_primed: assert property (@(posedge clk) disable iff (rst !== 1'b0) wave_start |-> primed && !run);
+  a_start_clean: assert property (@(posedge clk) disable iff (rst !== 1'b0) wave_start |-> !fetch_done);
+  a_row5_late: assert property (@(posedge clk) disable iff (rst !== 1'b0) fetch_read && fetch_row == 3'd5 |-> !(load && t < 6'd56));
+  a_announce_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) ann_valid |-> !fetch && !fetch_done && !held && !idle_ready);
 
 endmodule
