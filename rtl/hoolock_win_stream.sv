@@ -28,15 +28,14 @@ module hoolock_win_stream
   // Region rows are 20 samples, aligned so that sample 0 is region column 0.
   localparam int ROW_WIDTH = 20 * 8;
   localparam int P5 = 5;                // fill row that holds the next row of the running wave
+  localparam logic [2:0] RUN_DEST = 3'd6;  // tag of the running wave's reads, which go to fill row P5
 
   // CLOCKS
   logic ctrl_clk;
   logic shift_clk;
-  logic fill_clk;
   logic patch_clk;
   logic ctrl_enable;
   logic shift_enable;
-  logic fill_enable;
   logic load;
 
   hoolock_clock_gate u_ctrl_gate (
@@ -51,13 +50,6 @@ module hoolock_win_stream
     .enable      (shift_enable),
     .test_enable (test_enable),
     .gated_clk   (shift_clk)
-  );
-
-  hoolock_clock_gate u_fill_gate (
-    .clk         (clk),
-    .enable      (fill_enable),
-    .test_enable (test_enable),
-    .gated_clk   (fill_clk)
   );
 
   hoolock_clock_gate u_patch_gate (
@@ -130,7 +122,7 @@ module hoolock_win_stream
       read_left = run ? run_left : next_left;
       read_bank = run ? run_bank : next_bank;
       read_word = t[1:0];
-      read_dest = 3'(P5);
+      read_dest = RUN_DEST;
     end else begin
       read_row = fetch_window_row;
       read_col = next_col;
@@ -267,32 +259,80 @@ module hoolock_win_stream
   end
 
   // FILL ROWS
-  // Rows 0 to 4 hold the announced wave's first rows, row 5 the row that moves into the patch rows next.
-  // A word of the copy lands at region columns 8w - offset to 8w + 7 - offset.
-  logic [63:0]        read_data;
-  logic [63:0]        rotated;
-  logic [19:0]        column_hit;
+  // Word w of a row covers region columns 8w - offset to 8w + 7 - offset. Once rotated, its bytes 0 to 4
+  // are columns 8w to 8w + 4, but byte q of 5 to 7 is column 8w + q only when q + offset < 8. Bytes 5 to 7
+  // therefore wait in a stage and are written with the next word, so each word writes fixed columns (0 to 4,
+  // 5 to 12, 13 to 19) under its own clock gate and no fill register needs a hold mux. Running rows arrive
+  // back to back, but an announced row can have running words between its own, so each kind has a stage.
+  // Columns 0 to 3 are held as complements, here and in the patch rows (see PATCH).
+  logic [63:0]          read_data;
+  logic [63:0]          rotated;
+  logic [23:0]          run_stage;
+  logic [23:0]          fetch_stage;
+  logic [23:0]          stage;
+  logic [23:0]          joined;
+  logic [ROW_WIDTH-1:0] fill_data;
   logic [ROW_WIDTH-1:0] fill_row [6];
+  logic                 run_tag;
+  logic                 run_stage_clk;
+  logic                 fetch_stage_clk;
 
-  assign fill_enable = tag_valid[2];
   assign read_data = tag_bank[2] ? rd_data1 : rd_data0;
+  assign run_tag = (tag_dest[2] == RUN_DEST);
+  assign stage = run_tag ? run_stage : fetch_stage;
 
   always_comb begin
     for (int q = 0; q < 8; q++) begin
       rotated[8*q +: 8] = read_data[8*((q + int'(tag_offset[2]) + 4 * int'(tag_swap[2])) % 8) +: 8];
     end
-    for (int p = 0; p < 20; p++) begin
-      column_hit[p] = ((p + int'(tag_offset[2])) / 8 == int'(tag_word[2]));
+    for (int q = 5; q < 8; q++) begin
+      joined[8*(q-5) +: 8] = (q + int'(tag_offset[2]) >= 8) ? rotated[8*q +: 8] : stage[8*(q-5) +: 8];
     end
   end
 
-  always_ff @(posedge fill_clk) begin
-    for (int r = 0; r < 6; r++) begin
-      for (int p = 0; p < 20; p++) begin
-        if (tag_dest[2] == 3'(r) && column_hit[p]) begin
-          fill_row[r][8*p +: 8] <= rotated[8*(p % 8) +: 8];
-        end
+  assign fill_data = {rotated[31:0], joined, rotated[39:0], joined, rotated[39:32], ~rotated[31:0]};
+
+  hoolock_clock_gate u_run_stage_gate (
+    .clk         (clk),
+    .enable      (tag_valid[2] & run_tag),
+    .test_enable (test_enable),
+    .gated_clk   (run_stage_clk)
+  );
+
+  hoolock_clock_gate u_fetch_stage_gate (
+    .clk         (clk),
+    .enable      (tag_valid[2] & ~run_tag),
+    .test_enable (test_enable),
+    .gated_clk   (fetch_stage_clk)
+  );
+
+  always_ff @(posedge run_stage_clk) begin
+    run_stage <= rotated[63:40];
+  end
+
+  always_ff @(posedge fetch_stage_clk) begin
+    fetch_stage <= rotated[63:40];
+  end
+
+  for (genvar r = 0; r < 6; r++) begin : g_fill
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      localparam int FIRST = (w == 0) ? 0 : (w == 1) ? 5 : 13;
+      localparam int LAST = (w == 0) ? 4 : (w == 1) ? 12 : 19;
+      logic word_clk;
+      logic [8*(LAST-FIRST)+7:0] columns;
+
+      hoolock_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (tag_valid[2] && (tag_dest[2] == 3'(r) || (r == P5 && run_tag)) && tag_word[2] == 2'(w)),
+        .test_enable (test_enable),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        columns <= fill_data[8*LAST+7:8*FIRST];
       end
+
+      assign fill_row[r][8*LAST+7:8*FIRST] = columns;
     end
   end
 
@@ -310,15 +350,21 @@ module hoolock_win_stream
 
   // PATCH
   // Beat t takes columns 4 (t mod 4) to 4 (t mod 4) + 7: the first four come from the previous beat's
-  // last four, except at the first beat of each block row.
+  // last four, except at the first beat of each block row. The register holds the complement, as do
+  // columns 0 to 3 of the rows, so that both muxes read the flip-flops' inverted outputs and the port is
+  // driven without inverters.
+  logic [PATCH_WIDTH-1:0] patch_n;
+
   always_ff @(posedge patch_clk) begin
     for (int u = 0; u < 5; u++) begin
       for (int v = 0; v < 4; v++) begin
-        patch[64*u + 8*v +: 8] <= (column == 2'd0) ? patch_row[u][8*v +: 8] : patch[64*u + 8*(v+4) +: 8];
-        patch[64*u + 8*(v+4) +: 8] <= patch_row[u][8*(4*int'(column) + v + 4) +: 8];
+        patch_n[64*u + 8*v +: 8] <= (column == 2'd0) ? patch_row[u][8*v +: 8] : patch_n[64*u + 8*(v+4) +: 8];
+        patch_n[64*u + 8*(v+4) +: 8] <= ~patch_row[u][8*(4*int'(column) + v + 4) +: 8];
       end
     end
   end
+
+  assign patch = ~patch_n;
 
   // CHECKS
   a_start_primed: assert property (@(posedge clk) disable iff (rst !== 1'b0) wave_start |-> primed && !run);
