@@ -47,3 +47,24 @@ reason = "in scan test, test_mode takes rst_n past the synchronizer and the test
 scheme = "synchroniser"
 from = ["rst_n"]
 reason = "the asynchronous reset input goes through the two-stage synchronizer in hoolock_sync"
+
+# PORTS OUTSIDE THE LOCKED BUDGETS
+# The scan ports and the test controls carry no traffic in functional mode; they are held to the shift
+# budget as a share of the functional period so that every port has a delay, driver and load.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.202]
+output_ns = [0.0, 0.202]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"

@@ -1,0 +1,83 @@
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+
+# DESIGN
+source flow/libs.tcl
+read_db $::env(FLOW_IN)
+set ::flow_test_free 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, clocked far from the registers. Their clock
+# pins come off the net here and go onto the register tree next to each SRAM once it is built.
+set block [ord::get_db_block]
+set sram_clocks {}
+set flop_clocks {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin [$inst findITerm clk]
+        dict set sram_clocks $inst [[$pin getNet] getName]
+        $pin disconnect
+    } elseif {[$master isSequential]} {
+        set pin [$inst findITerm CLK]
+        if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { dict set flop_clocks $inst [[$pin getNet] getName] }
+    }
+}
+
+# TREE
+clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers -max_skew $cts_max_skew
+
+# Each SRAM gets a buffer of its own beside its clock pin, driven from the level above the nearest leaf, so that
+# its pin load stays off the registers of that leaf.
+set sram_buffer [[ord::get_db] findMaster $cts_sram_buffer]
+foreach {sram net_name} $sram_clocks {
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    set leaves {}
+    dict for {flop name} $flop_clocks {
+        if {$name eq $net_name} { dict set leaves [[$flop findITerm CLK] getNet] 1 }
+    }
+    foreach leaf [dict keys $leaves] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $driver; set best_distance $distance }
+    }
+    if {$best eq ""} { error "cts_trial: no register tree on [$sram getName]'s clock $net_name" }
+    set parent [[[$best getInst] findITerm A] getNet]
+    set unit [regsub {[./]u_macro$} [$sram getName] ""]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$unit]
+    set net [odb::dbNet_create $block clknet_sram_$unit]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$sram findITerm clk] connect $net
+    set orient [$sram getOrient]
+    $buffer setLocation [expr {int($pin_x) + ($orient eq "R0" ? -[ord::microns_to_dbu 3] : [ord::microns_to_dbu 1])}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "cts_trial: [$sram getName] hangs on [$parent getName] by [$buffer getName]"
+}
+global_connect
+detailed_placement
+
+# TIMING
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+report_checks -path_delay max -digits 1
+
+# SAVE
+write_db $out.odb
+write_def $out.def
+write_verilog $out.v

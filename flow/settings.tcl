@@ -1,0 +1,65 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set threads 8
+
+# CORNERS
+set corners {ss tt ff}
+set corner_tag {ss SS tt TT ff FF}
+set setup_corner ss
+
+# FLOORPLAN
+set utilization 0.62
+set aspect 1.6
+set core_margin 2.16
+set macro_halo 1.62
+set pin_channel 8.0
+set pin_channel_density 50
+set west_channel 18.0
+set stats_channel 18.0
+set pin_layer_h M4
+set pin_layer_v M5
+set corner_pins {clk rst_n}
+set corner_span 8.0
+set tap_distance 25
+set east_width 32.0
+
+# ROUTING
+set min_layer M2
+set max_layer M7
+set clock_min_layer M4
+set supply_layers {M8 M9}
+
+# POWER
+set rail_width 0.018
+set m5_strap {0.12 5.4 1.08}
+set m6_strap {0.288 10.8 2.16}
+set m7_strap {0.544 10.8 3.2}
+set m8_strap {1.6 21.6 5.0}
+set m9_strap {1.6 21.6 5.0}
+
+# SCAN
+set scan_chains 16
+set sync_pattern {*sync.*}
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set scan_mux_master AO22x1_ASAP7_75t_L
+set scan_inverter INVx2_ASAP7_75t_L
+
+# PLACEMENT
+set place_density 0.70
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFH*x4* SDFL*x4*}
+
+# CLOCK TREE
+# SLVT buffers keep the insertion delay of over 40,000 sinks under 380 ps at SS; they are about 1% of the cells.
+set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root BUFx24_ASAP7_75t_SL
+set cts_sram_buffer BUFx4_ASAP7_75t_SL
+set cts_max_skew 40
+set clock_wire_layer M5
+set latency_limit 380
+set skew_limit 60
