@@ -7,7 +7,7 @@ SLVT_LIMIT = 25
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts early check test-check versions clean-flow FORCE
+.PHONY: synth floorplan place cts early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/hoolock_fme.v
@@ -78,7 +78,19 @@ test-check: $(FLOW_DIR)/2_place.odb
 	python3 tests/test_check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt
 
 early: $(FLOW_DIR)/2_place.odb
-	signoff run signoff/hoolock_fme.toml --early $(FLOW_DIR)/2_place.def
+	signoff run signoff/hoolock_fme.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/early
+
+# VERIFICATION
+model-test:
+	python3 -m pytest model tests -q
+
+bench:
+	signoff run signoff/hoolock_fme.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+
+# CONTINUOUS INTEGRATION
+# The flow runs at full size as far as it goes today: placement and the trial clock tree.
+ci: model-test bench cts check test-check early
+	python3 scripts/check_slack.py --log $(FLOW_DIR)/place.log --pending signoff/pending --key placed_setup_ss
 
 versions:
 	$(tool_versions)
