@@ -314,8 +314,11 @@ The data flows west to east, as the floorplan places it.
   32 x 32 window into the idle bank of that field's pair, twice: once
   word-aligned (words 0 to 127, word 4r + m holding samples 8m to 8m + 7 of
   row r) and once shifted by four samples (words 128 to 255, samples 8m + 4
-  to 8m + 11, with samples past 31 written as 0). Any 20-column span then
-  lies in three whole words of one copy. The fill order interleaves the
+  to 8m + 11, with samples past 31 written as 0). Any 20-column span inside
+  the window then lies in three whole words of one copy. A span that starts
+  at columns -4 to -1 takes aligned word 0 with its halves swapped in place
+  of the missing shifted word, since the samples left of the window are
+  never used by a valid candidate. The fill order interleaves the
   four fields row by row, so each bank takes one beat in four.
 - The current-MB loader (``hoolock_cur_loader``) writes the MB's 16 x 16
   luma (32 words) into the idle current-MB buffer, and passes statistics
@@ -331,10 +334,11 @@ The data flows west to east, as the floorplan places it.
 - Four window streams (``hoolock_win_stream``), one a reference field, each
   read one region from the active bank in every wave (20 rows of three words,
   60 reads in 64 cycles) and broadcast a registered patch of 5 rows by 8
-  columns to every lane in every cycle. Each holds 12 rows of 24 samples:
-  the five rows of the current patch, the row being read, and the next
-  wave's first five rows, which it reads during the current wave's tail, so
-  that waves follow each other every 64 cycles.
+  columns to every lane in every cycle. Each holds 11 rows of 20 samples,
+  aligned to the region as they are written: the five rows of the current
+  patch, the row being filled, and the next wave's first five rows, which it
+  reads during the current wave, so that waves follow each other every 64
+  cycles.
 - The current-MB stream (``hoolock_cur_stream``) sends the four current
   samples that match the patch in every cycle.
 - Each lane (``hoolock_lane``) evaluates one candidate a wave, four samples
@@ -369,9 +373,10 @@ i + 4 and region columns 4c to 4c + 7, which are the window samples around
 the anchor at rows ay + i - 2 to ay + i + 2 and columns ax + 4c - 2 to
 ax + 4c + 5. The scheduler announces wave w + 1 to the streams at the start
 of wave w, and starts it when wave w has ended and every stream has the
-first five rows of its region in its buffer. Each stream reads region rows
-5 to 19 of wave w and rows 0 to 4 of wave w + 1 during wave w, 60 reads in
-64 cycles, with its twelve row slots freeing as the patch moves down.
+first five rows of its region in its buffer. With a read latency of two
+cycles, each stream reads region rows 6 to 19 of wave w and rows 0 to 5 of
+wave w + 1 during wave w, 60 reads in 64 cycles, and is primed four cycles
+before a back-to-back wave starts.
 
 The bests for wave w come from the merge of waves up to w - 2. A lane's
 results leave it a fixed number of cycles after its last beat, and the merge
@@ -457,7 +462,10 @@ the register tree. The targets are an insertion delay of at most 380 ps and
 a skew of at most 60 ps at every corner. The trunk alone is about 200 um.
 Clock gates (``hoolock_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop path B of single-direction candidates, abandoned and idle
-lanes, idle streams and the statistics dividers.
+lanes, idle streams, the statistics dividers, and stand in for load enables
+on wide register groups: each window stream's fill words, the statistics
+unit's channel registers and the weight sets. With its test enable high a
+gate passes every edge, so scan shift reaches every register.
 
 Scan is full scan. The flow swaps every flip-flop for its scan twin after
 the floorplan and stitches 16 chains by location after global placement,
