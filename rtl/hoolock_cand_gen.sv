@@ -4,6 +4,7 @@ module hoolock_cand_gen
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  mb_context_t ctx,                     // the header fields go to the scheduler only
@@ -21,12 +22,12 @@ module hoolock_cand_gen
 
   output logic        done,                    // pulse: every lane of the wave is written
   output logic [LANES*PARAM_WIDTH-1:0] params,
-  output lane_desc_t [LANES-1:0] lane_desc
+  output logic [LANES-1:0] lane_valid
 );
 
-  // Two anchor items (the derived backward anchors of both symmetric pairs) and an empty slot go ahead of one
-  // item a lane. The slot lets the lane items read the anchors' results a stage early.
-  localparam int LEAD = 3;
+  // Four anchor items (x and y of the derived backward anchor of each symmetric pair) go ahead of one item a
+  // lane. One derive path serves every item, and takes the axis whose offset moves, y when neither does.
+  localparam int LEAD = 4;
   localparam int ITEMS = LEAD + LANES;
   localparam int ITEM_WIDTH = $clog2(ITEMS + 1);
   localparam int LANE_WIDTH = $clog2(LANES);
@@ -117,15 +118,14 @@ module hoolock_cand_gen
 
   // BACKWARD OFFSETS
   // 4 w_b - 4 mv_b of the backward field of each symmetric pair, from the queue head.
-  logic signed [18:0] back_offset_x_q [2];
-  logic signed [18:0] back_offset_y_q [2];
+  logic signed [18:0] back_offset_q [2][2];   // pair, then axis (x, y)
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      back_offset_x_q[k] <= 19'(signed'({1'b0, ctx.refs[k + 2].wx, 2'b00}))
-                            - 19'(signed'({ctx.refs[k + 2].mvx, 2'b00}));
-      back_offset_y_q[k] <= 19'(signed'({1'b0, ctx.refs[k + 2].wy, 2'b00}))
-                            - 19'(signed'({ctx.refs[k + 2].mvy, 2'b00}));
+      back_offset_q[k][0] <= 19'(signed'({1'b0, ctx.refs[k + 2].wx, 2'b00}))
+                             - 19'(signed'({ctx.refs[k + 2].mvx, 2'b00}));
+      back_offset_q[k][1] <= 19'(signed'({1'b0, ctx.refs[k + 2].wy, 2'b00}))
+                             - 19'(signed'({ctx.refs[k + 2].mvy, 2'b00}));
     end
   end
 
@@ -188,9 +188,8 @@ module hoolock_cand_gen
   logic [3:0]        point_low;
   logic [2:0]        group_high;
   logic [5:0]        groups_used;
-  logic signed [7:0] derived_ax_q [2];
-  logic signed [7:0] derived_ay_q [2];
-  logic [1:0]        derived_inside_q;
+  logic signed [7:0] derived_anchor_q [2][2];  // pair, then axis
+  logic [1:0]        derived_inside_q [2];
 
   assign group_low = mb_first ? 3'd0 : group_q;
   assign point_low = mb_first ? 4'd0 : point_q;
@@ -218,9 +217,9 @@ module hoolock_cand_gen
       logic derived;
       own = groups_used_q[f] || (f < 2 && groups_used_q[f + 4]);
       derived = (f >= 2) && groups_used_q[(f + 2) % 6];
-      ann_active[f] <= (own && own_inside_q[f]) || (derived && derived_inside_q[f % 2]);
-      ann_ax[8*f +: 8] <= derived ? derived_ax_q[f % 2] : 8'(ctx.refs[f].wx);
-      ann_ay[8*f +: 8] <= derived ? derived_ay_q[f % 2] : 8'(ctx.refs[f].wy);
+      ann_active[f] <= (own && own_inside_q[f]) || (derived && derived_inside_q[f % 2] == 2'b11);
+      ann_ax[8*f +: 8] <= derived ? derived_anchor_q[f % 2][0] : 8'(ctx.refs[f].wx);
+      ann_ay[8*f +: 8] <= derived ? derived_anchor_q[f % 2][1] : 8'(ctx.refs[f].wy);
     end
   end
 
@@ -228,6 +227,7 @@ module hoolock_cand_gen
   logic              issue_anchor;
   logic              issue_symmetric;
   logic              issue_k;
+  logic              issue_axis;               // 1 for y
   logic [1:0]        issue_field;
   logic signed [2:0] issue_dx;
   logic signed [2:0] issue_dy;
@@ -235,9 +235,10 @@ module hoolock_cand_gen
   ref_context_t      issue_ref;                // vectors, predictor and position only
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign issue_anchor = (item_q < ITEM_WIDTH'(2));
+  assign issue_anchor = (item_q < ITEM_WIDTH'(LEAD));
   assign issue_symmetric = !issue_anchor && (group_q == 3'd4 || group_q == 3'd5);
-  assign issue_k = issue_anchor ? item_q[0] : group_q[0];
+  assign issue_k = issue_anchor ? item_q[1] : group_q[0];
+  assign issue_axis = issue_anchor ? item_q[0] : !(point_q >= 4'd1 && point_q <= 4'd4);
   assign issue_field = (issue_anchor || issue_symmetric) ? {1'b0, issue_k} : group_q[1:0];
   assign issue_ref = ctx.refs[issue_field];
 
@@ -272,12 +273,14 @@ module hoolock_cand_gen
   logic [LAST:1]         exists_s;
   logic [LAST:1]         symmetric_s;
   logic [LAST:1]         k_s;
+  logic [LAST:1]         axis_s;
   logic [LAST:1]         on_s;
   logic [1:0]            field_s [1:LAST];
   logic signed [2:0]     dx_s [1:LAST];
   logic signed [2:0]     dy_s [1:LAST];
-  logic signed [VECTOR_WIDTH-1:0] vx_s [1:LAST];
-  logic signed [VECTOR_WIDTH-1:0] vy_s [1:LAST];
+  logic signed [VECTOR_WIDTH-1:0] vx1;
+  logic signed [VECTOR_WIDTH-1:0] vy1;
+  logic [5:2]            negative_s;           // sign of the derive axis
   logic signed [12:0]    pmvx1;
   logic signed [12:0]    pmvy1;
   logic [4:0]            wx1;
@@ -289,7 +292,7 @@ module hoolock_cand_gen
     if (rst) begin
       sv <= '0;
     end else begin
-      sv <= {sv[LAST-1:1], issuing && !launch && item_q != ITEM_WIDTH'(LEAD - 1)};
+      sv <= {sv[LAST-1:1], issuing && !launch};
     end
   end
 
@@ -299,12 +302,13 @@ module hoolock_cand_gen
     exists_s[1] <= (group_q < 3'd6);
     symmetric_s[1] <= issue_symmetric;
     k_s[1] <= issue_k;
+    axis_s[1] <= issue_axis;
     on_s[1] <= group_known[group_q];
     field_s[1] <= issue_field;
     dx_s[1] <= issue_dx;
     dy_s[1] <= issue_dy;
-    vx_s[1] <= {issue_ref.mvx[10], issue_ref.mvx, 2'b00} + VECTOR_WIDTH'(issue_dx);
-    vy_s[1] <= {issue_ref.mvy[10], issue_ref.mvy, 2'b00} + VECTOR_WIDTH'(issue_dy);
+    vx1 <= {issue_ref.mvx[10], issue_ref.mvx, 2'b00} + VECTOR_WIDTH'(issue_dx);
+    vy1 <= {issue_ref.mvy[10], issue_ref.mvy, 2'b00} + VECTOR_WIDTH'(issue_dy);
     pmvx1 <= issue_ref.pmvx;
     pmvy1 <= issue_ref.pmvy;
     wx1 <= issue_ref.wx;
@@ -315,12 +319,15 @@ module hoolock_cand_gen
       exists_s[s] <= exists_s[s - 1];
       symmetric_s[s] <= symmetric_s[s - 1];
       k_s[s] <= k_s[s - 1];
+      axis_s[s] <= axis_s[s - 1];
       on_s[s] <= on_s[s - 1];
       field_s[s] <= field_s[s - 1];
       dx_s[s] <= dx_s[s - 1];
       dy_s[s] <= dy_s[s - 1];
-      vx_s[s] <= vx_s[s - 1];
-      vy_s[s] <= vy_s[s - 1];
+    end
+    negative_s[2] <= axis_s[1] ? vy1[VECTOR_WIDTH-1] : vx1[VECTOR_WIDTH-1];
+    for (int s = 3; s <= 5; s++) begin
+      negative_s[s] <= negative_s[s - 1];
     end
     taps_a_s[3] <= taps_a2;
     for (int s = 4; s <= LAST; s++) begin
@@ -331,15 +338,15 @@ module hoolock_cand_gen
   // STAGE 2: DIFFERENCE, MAGNITUDE, PATH A TAPS
   logic signed [14:0] mvd_x2;
   logic signed [14:0] mvd_y2;
-  logic [12:0]        magnitude_x2;
-  logic [12:0]        magnitude_y2;
+  logic [12:0]        magnitude2;
   logic [13:0]        factor2;
 
   always_ff @(posedge clk) begin
-    mvd_x2 <= 15'(vx_s[1]) - 15'(pmvx1);
-    mvd_y2 <= 15'(vy_s[1]) - 15'(pmvy1);
-    magnitude_x2 <= 13'(vx_s[1] < 0 ? -vx_s[1] : vx_s[1]);
-    magnitude_y2 <= 13'(vy_s[1] < 0 ? -vy_s[1] : vy_s[1]);
+    logic signed [VECTOR_WIDTH-1:0] v;
+    v = axis_s[1] ? vy1 : vx1;
+    mvd_x2 <= 15'(vx1) - 15'(pmvx1);
+    mvd_y2 <= 15'(vy1) - 15'(pmvy1);
+    magnitude2 <= 13'(v < 0 ? -v : v);
     factor2 <= factor_q[k_s[1]];
     taps_a2 <= taps_inside(8'(wx1), dx_s[1]) && taps_inside(8'(wy1), dy_s[1]);
   end
@@ -348,8 +355,7 @@ module hoolock_cand_gen
   // The derive multiply |v| x db x (512 / df) takes three stages: four 13 x 4 products, two sums, the total.
   logic [15:0] code_x3;
   logic [15:0] code_y3;
-  logic [16:0] part_x3 [4];
-  logic [16:0] part_y3 [4];
+  logic [16:0] part3 [4];
 
   always_ff @(posedge clk) begin
     code_x3 <= golomb_code(mvd_x2);
@@ -357,122 +363,99 @@ module hoolock_cand_gen
     for (int i = 0; i < 4; i++) begin
       logic [3:0] digit;
       digit = (i == 3) ? {2'b00, factor2[13:12]} : factor2[4*i +: 4];
-      part_x3[i] <= 17'(magnitude_x2) * 17'(digit);
-      part_y3[i] <= 17'(magnitude_y2) * 17'(digit);
+      part3[i] <= 17'(magnitude2) * 17'(digit);
     end
   end
 
   // STAGE 4: CODE LENGTH AND PAIR SUMS
   logic [3:0]  length_x4;
   logic [3:0]  length_y4;
-  logic [20:0] pair_x4 [2];
-  logic [20:0] pair_y4 [2];
+  logic [20:0] pair4 [2];
 
   always_ff @(posedge clk) begin
     length_x4 <= leading_one(code_x3);
     length_y4 <= leading_one(code_y3);
     for (int i = 0; i < 2; i++) begin
-      pair_x4[i] <= 21'(part_x3[2*i]) + {part_x3[2*i + 1], 4'd0};
-      pair_y4[i] <= 21'(part_y3[2*i]) + {part_y3[2*i + 1], 4'd0};
+      pair4[i] <= 21'(part3[2*i]) + {part3[2*i + 1], 4'd0};
     end
   end
 
   // STAGE 5: BITS AND ROUNDED PRODUCT
   logic [5:0]  bits5;
-  logic [16:0] derived_x5;
-  logic [16:0] derived_y5;
+  logic [16:0] derived5;
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
-    logic [29:0] total_x;
-    logic [29:0] total_y;
-    total_x = 30'(pair_x4[0]) + {1'b0, pair_x4[1], 8'd0} + 30'd256;
-    total_y = 30'(pair_y4[0]) + {1'b0, pair_y4[1], 8'd0} + 30'd256;
+    logic [29:0] total;
+    total = 30'(pair4[0]) + {1'b0, pair4[1], 8'd0} + 30'd256;
     bits5 <= 6'({length_x4, 1'b0}) + 6'({length_y4, 1'b0}) + 6'd2;
-    derived_x5 <= total_x[25:9];
-    derived_y5 <= total_y[25:9];
+    derived5 <= total[25:9];
   end
   /* verilator lint_on UNUSEDSIGNAL */
 
   // STAGE 6: SIGN
   logic [5:0]         bits6;
-  logic [7:0]         lambda6;
-  logic signed [17:0] derive_x6;
-  logic signed [17:0] derive_y6;
+  logic signed [17:0] derive6;
 
   always_ff @(posedge clk) begin
     bits6 <= bits5;
-    lambda6 <= ctx.lambda;
-    derive_x6 <= (vx_s[5] < 0) ? 18'(derived_x5) : -18'(derived_x5);
-    derive_y6 <= (vy_s[5] < 0) ? 18'(derived_y5) : -18'(derived_y5);
+    derive6 <= negative_s[5] ? 18'(derived5) : -18'(derived5);
   end
 
-  // STAGE 7: RATE AND ANCHOR
-  // q0 = derive(4 mv_k) - 4 mv_b + 4 w_b, and the anchor is floor((q0 + 2) / 4).
-  logic [COST_WIDTH-1:0] cost7;
-  logic signed [18:0]    offset_x7;
-  logic signed [18:0]    offset_y7;
-  logic signed [16:0]    anchor_x7;
-  logic signed [16:0]    anchor_y7;
-  logic signed [17:0]    derive_x7;
-  logic signed [17:0]    derive_y7;
+  // STAGE 7: ANCHOR
+  // q0 = derive(4 mv_k) - 4 mv_b + 4 w_b on the item's axis, and the anchor is floor((q0 + 2) / 4).
+  logic [5:0]         bits7;
+  logic [7:0]         lambda7;
+  logic [1:0]         round7;               // (q0 + 2) mod 4
+  logic signed [16:0] anchor7;
+  logic signed [17:0] derive7;
 
-  /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
-    logic signed [18:0] sum_x;
-    logic signed [18:0] sum_y;
-    sum_x = 19'(derive_x6) + back_offset_x_q[k_s[6]] + 19'sd2;
-    sum_y = 19'(derive_y6) + back_offset_y_q[k_s[6]] + 19'sd2;
-    cost7 <= COST_WIDTH'(lambda6) * COST_WIDTH'(bits6);
-    offset_x7 <= back_offset_x_q[k_s[6]];
-    offset_y7 <= back_offset_y_q[k_s[6]];
-    anchor_x7 <= sum_x[18:2];
-    anchor_y7 <= sum_y[18:2];
-    derive_x7 <= derive_x6;
-    derive_y7 <= derive_y6;
+    logic signed [18:0] sum;
+    sum = 19'(derive6) + back_offset_q[k_s[6]][axis_s[6]] + 19'sd2;
+    bits7 <= bits6;
+    lambda7 <= ctx.lambda;
+    round7 <= sum[1:0];
+    anchor7 <= sum[18:2];
+    derive7 <= derive6;
   end
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  // STAGE 8: BACKWARD OFFSET
-  // The anchor items write the pair's anchor and the constant that turns a derived vector into an offset,
-  // which the lane items read in stage 6, two cycles behind the last anchor item.
-  logic signed [19:0] correction_x_q [2];
-  logic signed [19:0] correction_y_q [2];
-  logic signed [19:0] correction_x7;
-  logic signed [19:0] correction_y7;
-  logic signed [7:0]  derived_anchor_x7;
-  logic signed [7:0]  derived_anchor_y7;
-  logic signed [7:0]  derived_anchor_x8;
-  logic signed [7:0]  derived_anchor_y8;
-  logic signed [19:0] offset_bx8;
-  logic signed [19:0] offset_by8;
+  // STAGE 8: BACKWARD OFFSET AND RATE
+  // The anchor items write the pair's anchor and the constant that turns a derived vector into an offset, 4 w_b
+  // - 4 mv_b - 4 a = (q0 + 2) mod 4 - derive(4 mv_k) - 2, for their axis. The lane items read them in stage 7,
+  // a cycle behind the last anchor item. On the axis that does not move, the offset is (q0 + 2) mod 4 - 2.
+  logic signed [19:0]    correction_q [2][2];
+  logic [1:0]            round_q [2][2];
+  logic signed [2:0]     offset_move8;
+  logic                  range_move8;
   logic [COST_WIDTH-1:0] cost8;
 
   always_ff @(posedge clk) begin
     if (sv[7] && sa[7]) begin
-      logic signed [7:0] ax;
-      logic signed [7:0] ay;
-      ax = saturate(anchor_x7);
-      ay = saturate(anchor_y7);
-      derived_ax_q[k_s[7]] <= ax;
-      derived_ay_q[k_s[7]] <= ay;
-      derived_inside_q[k_s[7]] <= ax >= 8'sd0 && ax <= 8'sd16 && ay >= 8'sd0 && ay <= 8'sd16;
-      correction_x_q[k_s[7]] <= 20'(offset_x7) - 20'(signed'({anchor_x7, 2'b00}));
-      correction_y_q[k_s[7]] <= 20'(offset_y7) - 20'(signed'({anchor_y7, 2'b00}));
+      logic signed [7:0] anchor;
+      anchor = saturate(anchor7);
+      derived_anchor_q[k_s[7]][axis_s[7]] <= anchor;
+      derived_inside_q[k_s[7]][axis_s[7]] <= anchor >= 8'sd0 && anchor <= 8'sd16;
+      correction_q[k_s[7]][axis_s[7]] <= 20'(round7) - 20'(derive7) - 20'sd2;
+      round_q[k_s[7]][axis_s[7]] <= round7;
     end
   end
 
   always_ff @(posedge clk) begin
-    correction_x7 <= correction_x_q[k_s[6]];
-    correction_y7 <= correction_y_q[k_s[6]];
-    derived_anchor_x7 <= derived_ax_q[k_s[6]];
-    derived_anchor_y7 <= derived_ay_q[k_s[6]];
-    offset_bx8 <= 20'(derive_x7) + correction_x7;
-    offset_by8 <= 20'(derive_y7) + correction_y7;
-    derived_anchor_x8 <= derived_anchor_x7;
-    derived_anchor_y8 <= derived_anchor_y7;
-    cost8 <= cost7;
+    logic signed [19:0] offset;
+    offset = 20'(derive7) + correction_q[k_s[7]][axis_s[7]];
+    offset_move8 <= 3'(offset);
+    range_move8 <= in_offset_range(offset);
+    cost8 <= COST_WIDTH'(lambda7) * COST_WIDTH'(bits7);
   end
+
+  logic signed [2:0] offset_still;
+  logic signed [2:0] offset_bx;
+  logic signed [2:0] offset_by;
+
+  assign offset_still = 3'(round_q[k_s[LAST]][!axis_s[LAST]]) - 3'sd2;
+  assign offset_bx = axis_s[LAST] ? offset_still : offset_move8;
+  assign offset_by = axis_s[LAST] ? offset_move8 : offset_still;
 
   // VALIDITY AND WRITE
   logic       path_b_ok;
@@ -485,9 +468,8 @@ module hoolock_cand_gen
   logic [PARAM_WIDTH-1:0] param_word;
 
   assign field_b = {1'b1, k_s[LAST]};
-  assign path_b_ok = in_offset_range(offset_bx8) && in_offset_range(offset_by8)
-                     && taps_inside(derived_anchor_x8, 3'(offset_bx8))
-                     && taps_inside(derived_anchor_y8, 3'(offset_by8));
+  assign path_b_ok = range_move8 && taps_inside(derived_anchor_q[k_s[LAST]][0], offset_bx)
+                     && taps_inside(derived_anchor_q[k_s[LAST]][1], offset_by);
   assign candidate_valid = exists_s[LAST] && on_s[LAST] && taps_a_s[LAST] && (!symmetric_s[LAST] || path_b_ok);
   assign scale_a = scale[8*field_s[LAST] +: 8];
   assign shift_a = shift[8*field_s[LAST] +: 8];
@@ -505,8 +487,8 @@ module hoolock_cand_gen
       param_word[17:10] = scale_a;
       param_word[25:18] = shift_a;
       param_word[27:26] = symmetric_s[LAST] ? field_b : 2'd0;
-      param_word[30:28] = symmetric_s[LAST] ? 3'(offset_bx8) : 3'd0;
-      param_word[33:31] = symmetric_s[LAST] ? 3'(offset_by8) : 3'd0;
+      param_word[30:28] = symmetric_s[LAST] ? offset_bx : 3'd0;
+      param_word[33:31] = symmetric_s[LAST] ? offset_by : 3'd0;
       param_word[41:34] = scale_b;
       param_word[49:42] = shift_b;
       param_word[51:50] = symmetric_s[LAST] ? MODE_SYMMETRIC
@@ -516,13 +498,26 @@ module hoolock_cand_gen
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sv[LAST] && !sa[LAST]) begin
-      params[PARAM_WIDTH*lane_s[LAST] +: PARAM_WIDTH] <= param_word;
-      lane_desc[lane_s[LAST]].valid <= candidate_valid;
-      lane_desc[lane_s[LAST]].mvx <= vx_s[LAST];
-      lane_desc[lane_s[LAST]].mvy <= vy_s[LAST];
+  // Each lane's parameter register has its own clock gate, so it needs no enable mux.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic                   lane_clk;
+    logic [PARAM_WIDTH-1:0] param_q;
+    logic                   valid_q;
+
+    hoolock_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (sv[LAST] && !sa[LAST] && lane_s[LAST] == LANE_WIDTH'(l)),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      param_q <= param_word;
+      valid_q <= candidate_valid;
     end
+
+    assign params[PARAM_WIDTH*l +: PARAM_WIDTH] = param_q;
+    assign lane_valid[l] = valid_q;
   end
 
   always_ff @(posedge clk) begin

@@ -331,23 +331,24 @@ module hoolock_fme
   logic [5:0]  beat_t;
   logic [LANES*PARAM_WIDTH-1:0] params;
   logic        desc_push;
-  wave_desc_t  desc;
-  lane_desc_t [LANES-1:0] desc_lanes;
+  logic [LANES-1:0] desc_valid;
 
   hoolock_cmd_decoder u_cmd_decoder (
-    .clk       (clk),
-    .rst       (rst[RST_DECODER]),
-    .s_valid   (cmd_beat_valid),
-    .s_ready   (cmd_beat_ready),
-    .s_data    (cmd_beat),
-    .ctx_valid (ctx_valid),
-    .ctx       (ctx),
-    .ctx_pop   (ctx_pop)
+    .clk         (clk),
+    .rst         (rst[RST_DECODER]),
+    .test_enable (scan_en),
+    .s_valid     (cmd_beat_valid),
+    .s_ready     (cmd_beat_ready),
+    .s_data      (cmd_beat),
+    .ctx_valid   (ctx_valid),
+    .ctx         (ctx),
+    .ctx_pop     (ctx_pop)
   );
 
   hoolock_scheduler u_scheduler (
     .clk            (clk),
     .rst            (rst[RST_SCHEDULER]),
+    .test_enable    (scan_en),
     .ctx_valid      (ctx_valid),
     .ctx            (ctx),
     .ctx_pop        (ctx_pop),
@@ -374,8 +375,7 @@ module hoolock_fme
     .beat_t         (beat_t),
     .params         (params),
     .desc_push      (desc_push),
-    .desc           (desc),
-    .desc_lanes     (desc_lanes)
+    .desc_valid     (desc_valid)
   );
 
   // STREAMS
@@ -422,8 +422,10 @@ module hoolock_fme
   );
 
   // BROADCAST
-  // Every signal toward the lanes takes the same repeater stages, so beats, patches and parameters stay aligned.
-  localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32 + LANES * PARAM_WIDTH + RECORDS * COST_WIDTH;
+  // Beats and patches take the same repeater stages. The lane parameters and the bests go to the lanes straight
+  // from their registers in the candidate generator and the compare unit, which is their one stage. Both change
+  // once a wave, eight or more cycles after the lanes have taken them.
+  localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
 
   logic [RECORDS*COST_WIDTH-1:0] best;
   logic [BROADCAST_WIDTH-1:0]    broadcast [BROADCAST_STAGES + 1];
@@ -432,11 +434,8 @@ module hoolock_fme
   logic [5:0]                    lane_beat_t;
   logic [PATCH_WIDTH-1:0]        lane_patch [FIELDS];
   logic [31:0]                   lane_cur;
-  logic [LANES*PARAM_WIDTH-1:0]  lane_params;
-  logic [RECORDS*COST_WIDTH-1:0] lane_best;
 
-  assign broadcast[0] = {beat_valid, beat_first, beat_t, patch[3], patch[2], patch[1], patch[0], cur_samples,
-                         params, best};
+  assign broadcast[0] = {beat_valid, beat_first, beat_t, patch[3], patch[2], patch[1], patch[0], cur_samples};
 
   for (genvar s = 0; s < BROADCAST_STAGES; s++) begin : g_broadcast
     always_ff @(posedge clk) begin
@@ -445,7 +444,7 @@ module hoolock_fme
   end
 
   assign {lane_beat_valid, lane_beat_first, lane_beat_t, lane_patch[3], lane_patch[2], lane_patch[1],
-          lane_patch[0], lane_cur, lane_params, lane_best} = broadcast[BROADCAST_STAGES];
+          lane_patch[0], lane_cur} = broadcast[BROADCAST_STAGES];
 
   // LANES
   logic [LANES-1:0]                        result_valid;
@@ -465,8 +464,8 @@ module hoolock_fme
       .patch2       (lane_patch[2]),
       .patch3       (lane_patch[3]),
       .cur          (lane_cur),
-      .param        (lane_params[PARAM_WIDTH*i +: PARAM_WIDTH]),
-      .best         (lane_best),
+      .param        (params[PARAM_WIDTH*i +: PARAM_WIDTH]),
+      .best         (best),
       .result_valid (result_valid[i]),
       .result_live  (result_live[i]),
       .result_cost  (result_cost[PARTITIONS*COST_WIDTH*i +: PARTITIONS*COST_WIDTH])
@@ -487,9 +486,10 @@ module hoolock_fme
   hoolock_compare u_compare (
     .clk          (clk),
     .rst          (rst[RST_COMPARE]),
+    .test_enable  (scan_en),
+    .ctx          (ctx),
     .desc_push    (desc_push),
-    .desc         (desc),
-    .desc_lanes   (desc_lanes),
+    .desc_valid   (desc_valid),
     .result_valid (result_valid),
     .result_live  (result_live),
     .result_cost  (result_cost),

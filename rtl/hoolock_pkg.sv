@@ -66,22 +66,4 @@ package hoolock_pkg;
     ref_context_t [FIELDS-1:0] refs;
   } mb_context_t;
 
-  // WAVE DESCRIPTION
-  // Per lane the compare unit gets validity and the vector, since index, mode and existence follow from the
-  // base index.
-  typedef struct packed {
-    logic                    valid;
-    logic [VECTOR_WIDTH-1:0] mvx;
-    logic [VECTOR_WIDTH-1:0] mvy;
-  } lane_desc_t;
-
-  typedef struct packed {
-    logic                   first;
-    logic                   last;
-    logic [INDEX_WIDTH-1:0] base;
-    logic [15:0]            mb_id;
-    logic [3:0]             channel;
-    logic [3:0]             field;
-  } wave_desc_t;
-
 endpackage

@@ -4,9 +4,12 @@ module hoolock_scheduler
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        ctx_valid,
-  input  mb_context_t ctx,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  mb_context_t ctx,                     // the MB id goes to the compare unit only
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic        ctx_pop,
 
   input  logic [1:0]  win_full,
@@ -37,8 +40,7 @@ module hoolock_scheduler
   output logic [LANES*PARAM_WIDTH-1:0] params,
 
   output logic        desc_push,
-  output wave_desc_t  desc,
-  output lane_desc_t [LANES-1:0] desc_lanes
+  output logic [LANES-1:0] desc_valid
 );
 
   localparam int WAVE_WIDTH = $clog2(WAVES);
@@ -82,7 +84,6 @@ module hoolock_scheduler
   logic                  staged_q;             // a prepared wave waits for its start
   logic                  staged_last_q;
   logic                  staged_bank_q;
-  logic                  launch_first_q;
   logic                  launch_last_q;
   logic                  mb_start;
   logic                  wave_launch;
@@ -103,7 +104,6 @@ module hoolock_scheduler
       parity_q <= 1'b0;
       bank_q <= 1'b0;
       preparing_q <= 1'b0;
-      launch_first_q <= 1'b0;
       launch_last_q <= 1'b0;
     end else begin
       if (mb_start) begin
@@ -115,7 +115,6 @@ module hoolock_scheduler
       end
       if (launch) begin
         preparing_q <= 1'b1;
-        launch_first_q <= mb_start;
         launch_last_q <= mb_start ? (WAVES == 1) : (wave_q == WAVE_WIDTH'(WAVES - 1));
         wave_q <= mb_start ? WAVE_WIDTH'(1) : wave_q + 1'b1;
       end else if (prepared) begin
@@ -139,20 +138,21 @@ module hoolock_scheduler
 
   // CANDIDATE GENERATOR
   hoolock_cand_gen u_cand_gen (
-    .clk        (clk),
-    .rst        (rst),
-    .ctx        (ctx),
-    .scale      (scale_q),
-    .shift      (shift_q),
-    .launch     (launch),
-    .mb_first   (mb_start),
-    .use_best   (!mb_start && wave_q >= WAVE_WIDTH'(2)),
-    .ann_active (ann_active),
-    .ann_ax     (ann_ax),
-    .ann_ay     (ann_ay),
-    .done       (prepared),
-    .params     (params),
-    .lane_desc  (desc_lanes)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ctx         (ctx),
+    .scale       (scale_q),
+    .shift       (shift_q),
+    .launch      (launch),
+    .mb_first    (mb_start),
+    .use_best    (!mb_start && wave_q >= WAVE_WIDTH'(2)),
+    .ann_active  (ann_active),
+    .ann_ax      (ann_ax),
+    .ann_ay      (ann_ay),
+    .done        (prepared),
+    .params      (params),
+    .lane_valid  (desc_valid)
   );
 
   // ANNOUNCE
@@ -193,11 +193,6 @@ module hoolock_scheduler
     if (prepared) begin
       staged_last_q <= launch_last_q;
       staged_bank_q <= ann_bank;
-      desc.first <= launch_first_q;
-      desc.last <= launch_last_q;
-      desc.mb_id <= ctx.mb_id;
-      desc.channel <= ctx.channel;
-      desc.field <= ctx.field;
     end
   end
 
@@ -206,7 +201,6 @@ module hoolock_scheduler
   // with wave_start itself a register.
   logic run_last_q;
   logic run_bank_q;
-  logic [INDEX_WIDTH-1:0] base_q;              // first candidate of the staged wave
 
   assign running_ends = !wave_start && (!beat_valid || beat_t >= 6'(BEATS - 2));
   assign start_now = staged_q && running_ends && (&primed);
@@ -217,7 +211,6 @@ module hoolock_scheduler
       beat_valid <= 1'b0;
       beat_first <= 1'b0;
       beat_t <= '0;
-      base_q <= '0;
     end else begin
       wave_start <= start_now;
       beat_first <= wave_start;
@@ -227,9 +220,6 @@ module hoolock_scheduler
       end else if (beat_valid) begin
         beat_valid <= (beat_t != 6'(BEATS - 1));
         beat_t <= beat_t + 6'd1;
-      end
-      if (wave_start) begin
-        base_q <= staged_last_q ? '0 : base_q + INDEX_WIDTH'(LANES);
       end
     end
   end
@@ -242,7 +232,6 @@ module hoolock_scheduler
   end
 
   assign desc_push = wave_start;
-  assign desc.base = base_q;
 
   // RELEASE
   always_ff @(posedge clk) begin
