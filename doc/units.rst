@@ -15,8 +15,10 @@ Conventions
   Beat t of that wave (t = 0 to 63) is on the outputs of every stream in
   cycle S + 1 + t, together with the scheduler's ``beat_valid``,
   ``beat_first`` (t = 0) and ``beat_t``. The top adds the same number of
-  repeater stages (``BROADCAST_STAGES``) to patches, current samples, beat
-  signals, lane parameters and bests on their way to the lanes.
+  repeater stages (``BROADCAST_STAGES``) to patches, current samples and beat
+  signals on their way to the lanes. Lane parameters and bests change once a
+  wave, at least eight cycles after the lanes have taken them, so each goes
+  to the lanes straight from its own register.
 - SRAM wrappers return read data in the second cycle after ``rd_en``
   (the macro's output register, then the capture flip-flop beside it).
   A write and a read in the same cycle never happen, and the wrappers
@@ -162,12 +164,17 @@ lookup of the statistics unit, drives the announces, ``wave_start``, the
 beat signals and the lane parameters, and sends ``win_release[b]`` and
 ``cur_release[b]`` once the MB's last wave has had its 64 beats. It
 reserves a result-queue slot when it starts an MB. For every wave it pushes
-the wave's description (first and last wave of the MB, the header fields,
-and each lane's existence, validity, mode, index and vector) into a queue
-of two entries that the compare unit pops when the lanes' results arrive.
+each lane's validity into a queue of two entries that the compare unit pops
+when the lanes' results arrive. The compare unit counts the waves itself,
+derives each lane's index and mode from the wave number, and takes the MB's
+header fields and winners from the head of the context queue when the MB's
+first results arrive, which holds because an MB has at least three waves at
+every lane count from 4 to 10.
 
 The compare unit merges the lanes of a wave in increasing lane order. A
-lane's live cost replaces a record when it is strictly lower. The first
+lane's live cost replaces a record when it is strictly lower. A record keeps
+its cost and the candidate's position within its mode, and the index and
+vector are rebuilt when the words are written. The first
 wave of an MB starts from empty records. After the last wave of an MB it
 writes 28 words to the result unit: ``wr_valid``, ``wr_data[63:0]``,
 ``wr_last``. The result unit sends them on ``res_`` and gives the
