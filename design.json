@@ -64,7 +64,9 @@
    "+test=symmetric",
    "+test=invalid",
    "+test=two_b",
-   "+test=forced"
+   "+test=forced",
+   "+test=sets +seed=3",
+   "+test=reset_points +seed=5"
   ]
  },
  "spec": "doc/specification.rst",

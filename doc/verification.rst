@@ -52,11 +52,19 @@ run                         what it shows
                             ends, then a full case checked
 ``+test=ties``              ties between candidates, and a candidate that loses the 16x16 record
                             but wins an 8x8 one, with abandonment active (R7)
-``+test=symmetric``         symmetric candidates at distance ratios 1, 1.5, 2.5 and 5 (R8)
+``+test=symmetric``         symmetric candidates at distance ratios 1, 1.5, 2.5 and 5 (R8), and
+                            MBs won by a symmetric candidate in each lane, with forced odd scales
+                            and a path B sum within 8 below a rounding step in every beat column
 ``+test=invalid``           invalid candidates at window edges and disabled fields, clipping of
                             weights and samples
 ``+test=two_b``             two B pictures between references, a different mean in every field
 ``+test=forced``            a channel with all weights forced and no statistics after reset
+``+test=sets``              five fields on each of the twelve channels, so that every channel
+                            writes over its older weight set three times while an MB needs the
+                            other set; late windows and luma leave idle gaps between MBs
+``+test=reset_points``      resets in mid-fill, at the start of an MB (2, 9, 24 and 90 cycles
+                            after its inputs are complete), in mid-MB and in mid-result, each
+                            followed by traffic, then the ``sets`` case checked in full
 ==========================  ====================================================================
 
 Results never depend on ``LANES``. The model shows it by computing every

@@ -557,12 +557,105 @@ def symmetric():
         for n in range(2):
             mbs.append(case.add_block(b_block(case, c, ids[c][4], 0x700 + 2 * c + n, means[c][:4], means[c][4],
                                               SYMMETRIC_DISTANCES[c], speed=12.0)))
+
+    # a symmetric winner in every lane of both groups, on a forced channel with odd scales
+    weights = ((37, -3), (45, 2), (33, 5), (41, -2))
+    force_all(case, 9, weights)
+    case.set_lambda(9, 3)
+    for n, target in enumerate((36, 37, 38, 39, 48, 45, 46, 47)):
+        mbs.append(case.add_block(exposing_block(case, 9, 2, 0x710 + n, target, weights, 3)))
+
     for layer in range(4):
         case.stats_layer([plans[c][layer] for c in channels])
     case.stats_layer([(c, ids[c][4], ALL_FIELDS, tuple(ids[c][:4]), mean_sum(means[c][4])) for c in channels])
     for n in mbs:
         case.luma(n)
     return case
+
+
+# ROUNDING EXPOSURE
+# A path B sum that is off by 8 changes a prediction only where it lies within 8 below a rounding step,
+# which random data seldom gives. The windows are nudged to put such a sum in every column of the beat,
+# and the current block is the candidate's own prediction, so that the candidate wins every record.
+STEP = 1 << 14
+EDGE = 8
+
+
+def rounding_sums(window, ax, ay, ex, ey):
+    padded = np.zeros((36, 36), dtype=np.int64)
+    padded[2:34, 2:34] = window
+    region = padded[ay:ay + 20, ax:ax + 20]
+    horizontal = sum(tap * region[:, t:t + 16] for t, tap in enumerate(model.TAPS[ex]))
+    return sum(tap * horizontal[t:t + 16, :] for t, tap in enumerate(model.TAPS[ey])) + STEP // 2
+
+
+def symmetric_prediction(windows, candidate, weights, error=0):
+    (k, ax, ay, ex, ey), (kb, bx, by, fx, fy) = candidate.parts
+    forward = model.weigh(model.predict(windows[k], ax, ay, ex, ey), *weights[k])
+    backward = np.clip((rounding_sums(windows[kb], bx, by, fx, fy) + error) >> 14, 0, 255)
+    return (forward + model.weigh(backward, *weights[kb]) + 1) >> 1
+
+
+def nudge(window, bx, by, fx, fy, y, x):
+    """Move the sum of output (y, x) to just below a rounding step, through the largest taps first."""
+    sums = rounding_sums(window, bx, by, fx, fy)
+    need = (STEP - EDGE // 2 - int(sums[y, x])) % STEP
+    need = need - STEP if need > STEP // 2 else need
+    cells = [(model.TAPS[fy][a] * model.TAPS[fx][b], by + y + a - 2, bx + x + b - 2)
+             for a in range(5) for b in range(5)]
+    for weight, row, column in sorted(cells, key=lambda cell: -abs(cell[0])):
+        if weight == 0 or not (0 <= row < 32 and 0 <= column < 32):
+            continue
+        step = int(math.floor(need / weight + 0.5))
+        step = max(-int(window[row, column]), min(255 - int(window[row, column]), step))
+        window[row, column] += step
+        need -= weight * step
+
+
+def exposing_block(case, channel, field, mb_id, target, weights, lam):
+    """A block won by symmetric candidate target, with a path B sum on a rounding edge in every beat column."""
+    r = case.r
+    forced = [tuple(w) for w in weights]
+    while True:
+        distances = [pick(r, 1, 6) for _ in range(4)]
+        references = [Reference(True, distances[k], pick(r, 6, 10), pick(r, 6, 10), pick(r, -24, 24),
+                                pick(r, -24, 24), 0, 0) for k in range(4)]
+        for reference in references:
+            reference.pmvx = 4 * reference.mvx + pick(r, -6, 6)
+            reference.pmvy = 4 * reference.mvy + pick(r, -6, 6)
+        context = model.Context(channel, field, mb_id, references, lam, forced, forced)
+        candidate = model.build_candidates(context)[target]
+        if not candidate.valid or candidate.parts[1][3] % 2 == 0 or candidate.parts[1][4] % 2 == 0:
+            continue
+        kb, bx, by, fx, fy = candidate.parts[1]
+        windows = np.stack([quantize(128 + noise(r, (32, 32), 127.0)) for _ in range(4)])
+
+        # one edge sum a column, on outputs whose taps do not overlap
+        places = []
+        for column in range(4):
+            for _ in range(12):
+                y, x = pick(r, 0, 15), 4 * pick(r, 0, 3) + column
+                if any(abs(y - v) < 5 and abs(x - u) < 5 for v, u in places):
+                    continue
+                nudge(windows[kb], bx, by, fx, fy, y, x)
+                base = symmetric_prediction(windows, candidate, weights)
+                if symmetric_prediction(windows, candidate, weights, EDGE)[y, x] != base[y, x]:
+                    places.append((y, x))
+                    break
+        if len(places) < 4:
+            continue
+        current = symmetric_prediction(windows, candidate, weights)
+        shifted = symmetric_prediction(windows, candidate, weights, EDGE)
+        if any(shifted[y, x] == current[y, x] for y, x in places):
+            continue
+
+        # the target must win every symmetric record by more than one
+        candidates = model.evaluate(context, windows, current)
+        records = model.select_exhaustive(candidates)[2]
+        others = [c for c in candidates if c.valid and c.mode == 2 and c.index != target]
+        if all(index == target and min(int(c.costs[p]) for c in others) > cost + 1
+               for p, (cost, index, _) in enumerate(records)):
+            return Block(channel, field, mb_id, references, windows, current)
 
 
 def edge_block(case, channel, field, mb_id, positions, enables=(1, 1, 1, 1), distances=(2, 2, 2, 2)):
@@ -751,6 +844,37 @@ def forced():
     return case
 
 
+def sets():
+    case = Case("sets", 1111)
+    r = case.r
+    channels = range(model.CHANNELS)
+    bases = [(5 * c + 2) % 16 for c in channels]
+    means = {c: [uniform(r, 95, 160) for _ in range(5)] for c in channels}
+    ids = {c: [(bases[c] + i) % 16 for i in range(5)] for c in channels}
+    plans = {c: intra_and_p_fields(case, c, bases[c], means[c]) for c in channels}
+    for c in channels:
+        case.set_lambda(c, choose(r, (0, 3, 7, 12, 20)))
+
+    # The MB of P top comes after the set of P bottom, and the MB of P bottom after the set of B top. Each
+    # new set lands on the channel's older set, so a wrong choice of set drops the one that the MB needs.
+    top, bottom = [], []
+    for c in channels:
+        top.append(case.add_block(b_block(case, c, ids[c][2], 0xB00 + c, [means[c][0], means[c][1], 128, 128],
+                                          means[c][2], (1, 2, 1, 2))))
+    for c in channels:
+        bottom.append(case.add_block(b_block(case, c, ids[c][3], 0xB10 + c, [means[c][2], means[c][1], 128, 128],
+                                             means[c][3], (1, 2, 3, 2))))
+
+    for layer in range(4):
+        case.stats_layer([plans[c][layer] for c in channels])
+    for n in top:
+        case.luma(n)
+    case.stats_layer([(c, ids[c][4], ALL_FIELDS, tuple(ids[c][:4]), mean_sum(means[c][4])) for c in channels])
+    for n in bottom:
+        case.luma(n)
+    return case
+
+
 CASES = {
     "workload": workload,
     "stalls": lambda: workload("stalls"),
@@ -762,6 +886,7 @@ CASES = {
     "invalid": invalid,
     "two_b": two_b,
     "forced": forced,
+    "sets": sets,
 }
 
 

@@ -103,10 +103,21 @@ module hoolock_fme_tb;
   int stall_max = 0;
   int long_stall_permille = 0;
   int long_stall_max = 0;
+  int late_permille = 0;
+  int late_max = 0;
   bit check_steady = 1'b0;
   bit check_bound = 1'b0;
   bit reset_test = 1'b0;
   bit keep_going = 1'b0;                  // report every mismatch, fail at the end
+
+  // RESET PLAN
+  // A run with resets goes through a list of steps, each a case that runs until its trigger and is then cut
+  // by a reset, except the last, which runs to its end.
+  typedef enum int {AT_WIN_BEAT, AT_READY, AT_WORD, TO_END} trigger_t;
+  string plan_case [$];
+  trigger_t plan_trigger [$];
+  int plan_value [$];
+  int plan_step = 0;
 
   // RUN STATE
   int cycle = 0;
@@ -166,6 +177,13 @@ module hoolock_fme_tb;
       return 1 + draw_below(long_gap_max);
     if (gap_permille > 0 && draw_below(1000) < gap_permille)
       return 1 + draw_below(gap_max);
+    return 0;
+  endfunction
+
+  // A late set of windows or luma leaves the engine idle between MBs.
+  function automatic int draw_late();
+    if (late_permille > 0 && draw_below(1000) < late_permille)
+      return 1 + draw_below(late_max);
     return 0;
   endfunction
 
@@ -332,6 +350,8 @@ module hoolock_fme_tb;
     stall_max = 0;
     long_stall_permille = 0;
     long_stall_max = 0;
+    late_permille = 0;
+    late_max = 0;
     case (profile)
       "none": ;
       "light": begin
@@ -355,6 +375,14 @@ module hoolock_fme_tb;
         stall_max = 6;
         long_stall_permille = 3;
         long_stall_max = 600;
+      end
+      "late": begin
+        gap_permille = 50;
+        gap_max = 2;
+        late_permille = 600;
+        late_max = 1500;
+        stall_permille = 20;
+        stall_max = 40;
       end
       default: fail({"unknown stall profile ", profile});
     endcase
@@ -382,7 +410,22 @@ module hoolock_fme_tb;
       "reset": begin
         reset_test = 1'b1;
         profile = "medium";
+        add_step("workload", AT_WORD, 2 * WORDS_PER_MB + 10);
+        add_step("reset", TO_END, 0);
       end
+      "reset_points": begin
+        reset_test = 1'b1;
+        profile = "light";
+        add_step("workload", AT_WIN_BEAT, 300);
+        add_step("ties", AT_READY, 2);
+        add_step("ties", AT_READY, 9);
+        add_step("ties", AT_READY, 24);
+        add_step("ties", AT_READY, 90);
+        add_step("ties", AT_READY, 700);
+        add_step("forced", AT_WORD, WORDS_PER_MB + 12);
+        add_step("sets", TO_END, 0);
+      end
+      "sets": profile = "late";
       "packets", "two_b", "forced": profile = "light";
       "ties", "symmetric", "invalid": profile = "none";
       default: fail({"unknown test ", test_name});
@@ -394,12 +437,35 @@ module hoolock_fme_tb;
       check_bound = check_bound && profile == "none";
     end
     set_profile(profile);
-    load_case(reset_test ? "workload" : test_name);
+    if (!reset_test) add_step(test_name, TO_END, 0);
+    load_case(plan_case[0]);
     restart_streams(gap_permille > 0 ? 4 : 2);
     if (!failed)
       $display("run %s seed %0d stalls %s period %0.4f ns lanes %0d waves %0d",
                test_name, seed, profile, period_ns, LANES, WAVES);
   end
+
+  task automatic add_step(input string name, input trigger_t trigger, input int value);
+    plan_case.push_back(name);
+    plan_trigger.push_back(trigger);
+    plan_value.push_back(value);
+  endtask
+
+  function automatic bit step_done();
+    int ready;
+    case (plan_trigger[plan_step])
+      AT_WIN_BEAT: return win_index >= plan_value[plan_step];
+      AT_WORD: return res_index >= plan_value[plan_step];
+      AT_READY: begin
+        if (desc_seen < 1 || win_sets < 1 || luma_sets < 1) return 1'b0;
+        ready = desc_done[0];
+        if (win_done[0] > ready) ready = win_done[0];
+        if (luma_done[0] > ready) ready = luma_done[0];
+        return cycle >= ready + plan_value[plan_step];
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // CLOCK
   initial begin
@@ -502,22 +568,24 @@ module hoolock_fme_tb;
       cmd_gap = draw_gap();
     end
     if (win_tvalid && win_tready) begin
+      win_index++;
+      win_gap = draw_gap();
       if (win_tlast) begin
         if (win_sets < MAX_MBS) win_done[win_sets] = cycle;
         win_sets++;
+        win_gap += draw_late();
       end
-      win_index++;
-      win_gap = draw_gap();
     end
     if (mb_tvalid && mb_tready) begin
       beat_cycle[mb_index] = cycle;
-      if (!mb_tuser && mb_tlast) begin
-        if (luma_sets < MAX_MBS) luma_done[luma_sets] = cycle;
-        luma_sets++;
-      end
       if (beat_set[mb_index] >= 0) set_cycle[beat_set[mb_index]] = cycle;
       mb_index++;
       mb_gap = draw_gap();
+      if (!mb_tuser && mb_tlast) begin
+        if (luma_sets < MAX_MBS) luma_done[luma_sets] = cycle;
+        luma_sets++;
+        mb_gap += draw_late();
+      end
     end
   endtask
 
@@ -643,9 +711,9 @@ module hoolock_fme_tb;
 
       // traffic
       TRAFFIC: begin
-        if (reset_test && case_name == "workload" && mbs_done >= 2 && res_index % WORDS_PER_MB == 10) begin
-          $display("reset: rst_n falls after %0d words of workload, inputs cmd %0d win %0d mb %0d",
-                   res_index, cmd_index, win_index, mb_index);
+        if (plan_step < plan_case.size() - 1 && step_done()) begin
+          $display("reset: rst_n falls after %0d words of %s, inputs cmd %0d win %0d mb %0d",
+                   res_index, case_name, cmd_index, win_index, mb_index);
           sources_on = 1'b0;
           rst_n <= 1'b0;
           phase = RESTART;
@@ -655,10 +723,11 @@ module hoolock_fme_tb;
         end
       end
 
-      // mid-traffic reset and the reset case
+      // reset, then the next case of the plan
       RESTART: begin
         if (!rst_n && since_fall >= RESET_HOLD) begin
-          load_case("reset");
+          plan_step++;
+          load_case(plan_case[plan_step]);
           set_profile("light");
           restart_streams(4);
           rst_n <= 1'b1;
