@@ -9,6 +9,7 @@ module hoolock_reset #(
 );
 
   logic rst_n_sync;
+  logic rst_n_bypass;
   logic rst_n_source;
 
   hoolock_sync u_sync (
@@ -17,8 +18,16 @@ module hoolock_reset #(
     .q   (rst_n_sync)
   );
 
-  // Test mode drives the fan-out straight from the pin, so scan can control reset.
-  assign rst_n_source = test_mode ? rst_n : rst_n_sync;
+  // Test mode drives the fan-out straight from the pin, so scan can control reset. The bypass is gated in a
+  // kit cell of its own, so that with test_mode held low the pin reaches the fan-out only through the
+  // synchronizer, also after synthesis has merged the rest of the select.
+  AND2x2_ASAP7_75t_L u_bypass (
+    .A (rst_n),
+    .B (test_mode),
+    .Y (rst_n_bypass)
+  );
+
+  assign rst_n_source = rst_n_bypass | (rst_n_sync & ~test_mode);
 
   // FAN-OUT
   always_ff @(posedge clk) begin

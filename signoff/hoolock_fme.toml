@@ -38,14 +38,9 @@ reason = "the scan chains are stitched after global placement, and the test cont
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan test, test_mode takes rst_n past the synchronizer and the tester controls it directly"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
+modes = ["func"]
 reason = "the asynchronous reset input goes through the two-stage synchronizer in hoolock_sync"
 
 # PORTS OUTSIDE THE LOCKED BUDGETS
