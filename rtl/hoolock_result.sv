@@ -159,7 +159,8 @@ module hoolock_result
 
   // OUTPUT
   hoolock_skid #(
-    .WIDTH (65)
+    .WIDTH      (65),
+    .RESET_MASK (65'h1_0000_0000_0000_0000)
   ) u_out_skid (
     .clk     (clk),
     .rst     (rst),

@@ -1,6 +1,7 @@
 // Two-entry skid buffer that registers a stream's valid, ready and data.
 module hoolock_skid #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter logic [WIDTH-1:0] RESET_MASK = '0    // data bits cleared by reset
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -38,13 +39,32 @@ module hoolock_skid #(
   end
 
   // DATA
-  // The skid entry loads whenever it is empty, and only counts once the output stalls.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      m_data <= skid_valid ? skid_data : s_data;
-    end
-    if (~skid_valid) begin
-      skid_data <= s_data;
+  // The skid entry loads whenever it is empty, and only counts once the output stalls. Bits in RESET_MASK
+  // are cleared by reset, so that a control bit carried as data is never unknown at the output.
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+    if (RESET_MASK[b]) begin : g_reset
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          m_data[b] <= 1'b0;
+          skid_data[b] <= 1'b0;
+        end else begin
+          if (advance) begin
+            m_data[b] <= skid_valid ? skid_data[b] : s_data[b];
+          end
+          if (~skid_valid) begin
+            skid_data[b] <= s_data[b];
+          end
+        end
+      end
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          m_data[b] <= skid_valid ? skid_data[b] : s_data[b];
+        end
+        if (~skid_valid) begin
+          skid_data[b] <= s_data[b];
+        end
+      end
     end
   end
 
