@@ -4,16 +4,22 @@ FLOW_DIR ?= build/flow
 STAMPS = $(FLOW_DIR)/stamps
 CORNERS = ss tt ff
 SLVT_LIMIT = 25
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts early check test-check versions clean-flow model-test bench ci FORCE
+.PHONY: synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/hoolock_fme.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb
 cts: $(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/clock.txt $(FLOW_DIR)/vt_share.txt
+groute: $(FLOW_DIR)/4_groute.odb
+route: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_clock.txt $(FLOW_DIR)/final_vt_share.txt
+gds: $(FLOW_DIR)/final.gds
+picture: doc/layout.png
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates: each stamp holds the sums of
@@ -35,7 +41,15 @@ $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/hoolock_fme.v FORCE
 $(STAMPS)/place.sum: $(FLOW_DIR)/1_floorplan.odb FORCE
 	$(call stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 $(STAMPS)/cts.sum: $(FLOW_DIR)/2_place.odb FORCE
-	$(call stamp,$@,$< flow/cts_trial.tcl flow/clock_report.tcl scripts/vt_share.py $(FLOW_COMMON))
+	$(call stamp,$@,$< flow/cts.tcl flow/corner_slack.tcl flow/clock_report.tcl scripts/vt_share.py $(FLOW_COMMON))
+$(STAMPS)/groute.sum: $(FLOW_DIR)/3_cts.odb FORCE
+	$(call stamp,$@,$< flow/global_route.tcl flow/corner_slack.tcl $(FLOW_COMMON))
+$(STAMPS)/route.sum: $(FLOW_DIR)/4_groute.odb FORCE
+	$(call stamp,$@,$< flow/route.tcl flow/corner_slack.tcl $(FLOW_COMMON))
+$(STAMPS)/gds.sum: $(FLOW_DIR)/final.odb FORCE
+	$(call stamp,$@,$(FLOW_DIR)/final.def scripts/merge_gds.py)
+$(STAMPS)/picture.sum: $(FLOW_DIR)/final.gds FORCE
+	$(call stamp,$@,$< scripts/layout_picture.py)
 
 # SYNTHESIS
 $(SYNTH_DIR)/hoolock_fme.v: $(STAMPS)/synth.sum
@@ -57,8 +71,8 @@ $(FLOW_DIR)/2_place.odb: $(STAMPS)/place.sum
 
 $(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum
 	FLOW_IN=$(FLOW_DIR)/2_place.odb FLOW_OUT=$(FLOW_DIR)/3_cts \
-		$(call layout,flow/cts_trial.tcl,$(FLOW_DIR)/cts.log)
-	@grep -h "^worst slack\|^tns" $(FLOW_DIR)/cts.log
+		$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+	@grep -h "^slack \|^worst slack\|^tns" $(FLOW_DIR)/cts.log
 
 $(FLOW_DIR)/clock.txt: $(FLOW_DIR)/3_cts.odb
 	@rm -f $@.new
@@ -69,6 +83,45 @@ $(FLOW_DIR)/clock.txt: $(FLOW_DIR)/3_cts.odb
 
 $(FLOW_DIR)/vt_share.txt: $(FLOW_DIR)/3_cts.odb
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(FLOW_DIR)/3_cts.def > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+# ROUTING
+$(FLOW_DIR)/4_groute.odb: $(STAMPS)/groute.sum
+	FLOW_IN=$(FLOW_DIR)/3_cts.odb FLOW_OUT=$(FLOW_DIR)/4_groute \
+		$(call layout,flow/global_route.tcl,$(FLOW_DIR)/groute.log)
+	@grep -h "^slack \|^worst slack\|^tns" $(FLOW_DIR)/groute.log
+	@overflow=$$($(call route_overflow,$(FLOW_DIR)/groute.log)); echo "groute: overflow $${overflow:-unread}"; \
+		[ "$$overflow" = 0 ] || { echo "groute: detailed routing needs no overflow; see $(FLOW_DIR)/4_groute.congestion.rpt"; exit 1; }
+
+$(FLOW_DIR)/final.odb: $(STAMPS)/route.sum
+	FLOW_IN=$(FLOW_DIR)/4_groute.odb FLOW_OUT=$(FLOW_DIR)/final \
+		$(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+	@grep -h "^route:\|^slack \|^worst slack\|^tns" $(FLOW_DIR)/route.log
+
+# The routed tree is measured again on extracted wires.
+$(FLOW_DIR)/final_clock.txt: $(FLOW_DIR)/final.odb
+	@rm -f $@.new
+	for corner in $(CORNERS); do FLOW_CORNER=$$corner FLOW_IN=$< FLOW_REPORT=$@.new FLOW_EXTRACT=1 \
+		$(call layout,flow/clock_report.tcl,$(FLOW_DIR)/final_clock_$$corner.log) || exit 1; done
+	@mv $@.new $@
+	@cat $@
+
+$(FLOW_DIR)/final_vt_share.txt: $(FLOW_DIR)/final.odb
+	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(FLOW_DIR)/final.def > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
+
+# GDS AND PICTURE
+# The fakeram masters have no layout, so they stay empty cells as in the platform's own flow.
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top hoolock_fme \
+		--tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) --allow-empty 'fakeram.*' $@ > $(FLOW_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/gds.log
+
+# The picture shows the signal layers M4 to M7; the supply straps on M8 and M9 would cover the die.
+doc/layout.png: $(STAMPS)/picture.sum
+	$(PYTHON_EXE) scripts/layout_picture.py --gds $(FLOW_DIR)/final.gds --layers $(PLATFORM)/KLayout/asap7.lyp \
+		--show 40/0:#2f6fdf --show 50/0:#d04040 --show 60/0:#e0a030 --show 70/0:#9a5fd0 --width 800 $@
 
 # CHECKS
 check: $(FLOW_DIR)/2_place.odb
@@ -88,14 +141,16 @@ bench:
 	signoff run signoff/hoolock_fme.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
 
 # CONTINUOUS INTEGRATION
-# The flow runs at full size as far as it goes today: placement and the trial clock tree.
+# The flow runs at full size through the clock tree and its repair. The slack gate reads the repaired tree,
+# because placement now gives up some slack to room around the lanes' interpolation cells.
 ci: model-test bench cts check test-check early
-	python3 scripts/check_slack.py --log $(FLOW_DIR)/place.log --pending signoff/pending --key placed_setup_ss
+	python3 scripts/check_slack.py --log $(FLOW_DIR)/cts.log --pending signoff/pending --key cts_setup_ss
 
 versions:
 	$(tool_versions)
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log
+	rm -rf $(FLOW_DIR)/stamps $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.log $(FLOW_DIR)/*.gds \
+		$(FLOW_DIR)/*.rpt
 
 FORCE:

@@ -74,7 +74,14 @@ if {$test_free} {
 }
 
 # RESET
-# rst_n is asynchronous and goes to the synchronizer. It is bounded by one period, and its hold check is dropped
-# because the synchronizer resolves the release.
+# rst_n is asynchronous and goes to the synchronizer. It is bounded by one period.
 set_max_delay $period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {$test_free} {
+    # In scan shift test_mode takes rst_n around the synchronizer and the tester drives it as data, so the flow
+    # times its hold as the shift mode does and repair pads the path into the synchronizer.
+    set_input_delay {*}$outside -max 0 [get_ports rst_n]
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+} else {
+    # The hold check is dropped because the synchronizer resolves the release.
+    set_false_path -hold -from [get_ports rst_n]
+}

@@ -8,7 +8,11 @@ read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(FLOW_EXTRACT)]} {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # ARRIVALS
 # Each register's latency is taken midway between its early and late arrival, as the port budgets count it.

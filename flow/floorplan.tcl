@@ -61,17 +61,21 @@ set col1_x $x0
 set col2_x [expr {$col1_x + $win_w + $west_channel}]
 set col3_x [expr {$col2_x + $win_w}]
 set col4_x [expr {$col3_x + $win_w + $stats_channel}]
+# Stacked macros keep a gap, because a pin 48 nm from one's edge is too near the wide M4 obstruction of the
+# other where they abut, and the router left a spacing marker at each abutment. A gap of one site moved the
+# congestion into the pin channel beside it, and two rows route clean.
+set win_step [expr {$win_h + $macro_gap}]
 set plan [list \
     u_win_bank_0_0 $col1_x $y0 MY \
-    u_win_bank_0_1 $col1_x [expr {$y0 + $win_h}] MY \
-    u_win_bank_1_0 $col1_x [expr {$y0 + 2 * $win_h}] MY \
+    u_win_bank_0_1 $col1_x [expr {$y0 + $win_step}] MY \
+    u_win_bank_1_0 $col1_x [expr {$y0 + 2 * $win_step}] MY \
     u_win_bank_2_0 $col2_x $y0 R0 \
-    u_win_bank_2_1 $col2_x [expr {$y0 + $win_h}] R0 \
-    u_win_bank_1_1 $col2_x [expr {$y0 + 2 * $win_h}] R0 \
+    u_win_bank_2_1 $col2_x [expr {$y0 + $win_step}] R0 \
+    u_win_bank_1_1 $col2_x [expr {$y0 + 2 * $win_step}] R0 \
     u_win_bank_3_0 $col3_x $y0 MY \
-    u_win_bank_3_1 $col3_x [expr {$y0 + $win_h}] MY \
-    u_cur_bank_0 $col3_x [expr {$y0 + 2 * $win_h}] MY \
-    u_cur_bank_1 $col3_x [expr {$y0 + 2 * $win_h + $cur_h}] MY \
+    u_win_bank_3_1 $col3_x [expr {$y0 + $win_step}] MY \
+    u_cur_bank_0 $col3_x [expr {$y0 + 2 * $win_step}] MY \
+    u_cur_bank_1 $col3_x [expr {$y0 + 2 * $win_step + $cur_h + $macro_gap}] MY \
     u_stats_ram $col4_x $y0 R0 \
     u_res_ram [expr {$right_x - $cur_w}] $y0 R0]
 set west_edge [expr {$col4_x + $stats_w}]

@@ -1,5 +1,6 @@
 # LIBERTY
-# Stages set lib_corners before this file; the first corner is the one that repair works at.
+# Stages set lib_corners before this file. With one corner the libraries are read plainly, and with more each
+# corner gets its own, so that repair sees all of them.
 if {![info exists lib_corners]} { set lib_corners [list $setup_corner] }
 set lib_dir $platform/lib/NLDM
 if {[llength $lib_corners] > 1} { define_corners {*}$lib_corners }

@@ -10,7 +10,11 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+# The lanes share the inverted broadcast bits, which draws their interpolation units (path A) into one spot in
+# the middle of the die, where M4 overflowed at global route. Routability-driven placement swells the cells where
+# routes crowd, and every cell of those units keeps a site free on each side.
+set_placement_padding -left 1 -right 1 -instances [get_cells g_lane*.u_path_a.*]
+global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -24,7 +28,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 
 # PORT BUFFERS AND REPAIR
 buffer_ports
-global_placement -incremental -timing_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 detailed_placement

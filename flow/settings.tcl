@@ -18,6 +18,7 @@ set utilization 0.62
 set aspect 1.6
 set core_margin 2.16
 set macro_halo 1.62
+set macro_gap 0.54
 set pin_channel 8.0
 set pin_channel_density 50
 set west_channel 18.0
@@ -34,6 +35,9 @@ set min_layer M2
 set max_layer M7
 set clock_min_layer M4
 set supply_layers {M8 M9}
+set layer_adjustment 0.25
+# Wall-clock seconds after which the router stops and leaves its markers, so that a route that does not converge ends.
+set route_time_limit 3600
 
 # POWER
 set rail_width 0.018
@@ -63,3 +67,14 @@ set cts_max_skew 40
 set clock_wire_layer M5
 set latency_limit 380
 set skew_limit 60
+
+# REPAIR
+# Setup and hold are repaired at the slow and the fast corner together, from the tree onwards.
+set repair_corners {ss ff}
+set hold_margin 10
+# Sign-off read the window skid's input paths 1.2 ps slower than the flow's extraction (run r15), so setup repair
+# keeps 5 ps in hand.
+set setup_margin 5
+
+# FILL
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -8,3 +8,12 @@ r04-snapshot-2,95240d8 and working tree,cts,-200.0,-121116.9,-43.4,,,54371,18074
 r05-medium-effort,c478fa3 and working tree,cts,-227.8,-129559.8,-37.4,,,54442,181144
 r06-effort-high,c478fa3 and working tree,cts,1.6,0.0,-60.4,,,55061,184787
 r07-grid-halo,0cc1fd6 and working tree,cts,15.4,0.0,-45.9,,,39018,105520
+r08-cts-repair,d6c24c8 and working tree,groute,7.5,0.0,10.0,14,,38926,105541
+r09-routability,d6c24c8 and working tree,route,6.6,0.0,10.0,0,7,38926,105541
+r10-macro-gap,d6c24c8 and working tree,route,9.2,0.0,5.5,1,0,38926,105541
+r11-lane-padding,d6c24c8 and working tree,groute,8.3,0.0,10.0,1,,38926,105541
+r12-narrow-gap,d6c24c8 and working tree,route,4.6,0.0,6.1,5,6,38926,105541
+r13-full-reroute,d6c24c8 and working tree,route,7.3,0.0,6.2,0,0,38926,105541
+r14-latest-rtl,3211df3,groute,5.2,0.0,9.5,3,,39119,107118
+r15-path-a-padding,3211df3,route,0.4,0.0,6.2,0,0,39119,107118
+r16-reset-hold,3211df3,route,5.3,0.0,4.2,0,0,39119,107118

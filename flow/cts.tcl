@@ -2,7 +2,9 @@ source flow/settings.tcl
 set out $::env(FLOW_OUT)
 
 # DESIGN
+set lib_corners $repair_corners
 source flow/libs.tcl
+source flow/corner_slack.tcl
 read_db $::env(FLOW_IN)
 set ::flow_test_free 1
 read_sdc constraints/func.sdc
@@ -49,7 +51,7 @@ foreach {sram net_name} $sram_clocks {
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} { set best $driver; set best_distance $distance }
     }
-    if {$best eq ""} { error "cts_trial: no register tree on [$sram getName]'s clock $net_name" }
+    if {$best eq ""} { error "cts: no register tree on [$sram getName]'s clock $net_name" }
     set parent [[[$best getInst] findITerm A] getNet]
     set unit [regsub {[./]u_macro$} [$sram getName] ""]
     set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$unit]
@@ -61,21 +63,40 @@ foreach {sram net_name} $sram_clocks {
     set orient [$sram getOrient]
     $buffer setLocation [expr {int($pin_x) + ($orient eq "R0" ? -[ord::microns_to_dbu 3] : [ord::microns_to_dbu 1])}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    puts "cts_trial: [$sram getName] hangs on [$parent getName] by [$buffer getName]"
+    puts "cts: [$sram getName] hangs on [$parent getName] by [$buffer getName]"
 }
 global_connect
 detailed_placement
 
-# TIMING
+# TREE ALONE
+# The SDC is read again so that the port budgets count from the built tree. The slack here, before any repair,
+# is what the trial tree of earlier runs measured.
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_corner_slack tree
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_corner_slack repaired
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_clock_skew -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
 
 # SAVE
 write_db $out.odb

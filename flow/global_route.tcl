@@ -1,0 +1,50 @@
+source flow/settings.tcl
+set out $::env(FLOW_OUT)
+
+# DESIGN
+set lib_corners $repair_corners
+source flow/libs.tcl
+source flow/corner_slack.tcl
+read_db $::env(FLOW_IN)
+set ::clock_tree_built 1
+set ::flow_test_free 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# M8 and M9 carry the supply straps only, so signals stop at M7.
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
+file delete $out.congestion.rpt
+global_route -congestion_report_file $out.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack routed
+
+# REPAIR
+# The design is routed again in full after repair. An incremental route kept the first routes and left one
+# gcell edge over capacity in the gap between two stacked window banks.
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $out.congestion.rpt -verbose
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corner_slack repaired
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_checks -path_delay max -group_path_count 20 -format end -digits 1
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+
+# SAVE
+write_db $out.odb
+write_def $out.def
