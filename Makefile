@@ -8,6 +8,7 @@ PLATFORM = $(FLOW_HOME)/platforms/asap7
 MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 
 include tools/tools.mk
+include tools/verify.mk
 
 .PHONY: synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
@@ -135,16 +136,22 @@ early: $(FLOW_DIR)/2_place.odb
 
 # VERIFICATION
 model-test:
-	python3 -m pytest model tests -q
+	python3 -m pytest model -q
 
 bench:
 	signoff run signoff/hoolock_fme.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
 
 # CONTINUOUS INTEGRATION
-# The flow runs at full size through the clock tree and its repair. The slack gate reads the repaired tree,
-# because placement now gives up some slack to room around the lanes' interpolation cells.
-ci: model-test bench cts check test-check early
+# The flow runs at full size through detailed routing. The slack gates read the tree's repair and the routed,
+# extracted design; placement gives up some slack to room around the lanes' interpolation cells by design.
+ci: model-test bench route check test-check early
+	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) x-check
+	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
+	NETLIST=$(FLOW_DIR)/2_place.v python3 -m pytest tests -q
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/cts.log --pending signoff/pending --key cts_setup_ss
+	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_setup_ss
+	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_hold --kind min
 
 versions:
 	$(tool_versions)

@@ -5,11 +5,11 @@ import re
 import sys
 
 
-def worst_slack(log_path):
+def worst_slack(log_path, kind):
     found = None
     with open(log_path) as log:
         for line in log:
-            match = re.match(r"^worst slack max (\S+)", line)
+            match = re.match(rf"^worst slack {kind} (\S+)", line)
             if match:
                 found = float(match.group(1))
     return found
@@ -33,11 +33,12 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--pending", required=True)
     parser.add_argument("--key", required=True)
+    parser.add_argument("--kind", choices=("max", "min"), default="max", help="max for setup, min for hold")
     args = parser.parse_args()
 
-    slack = worst_slack(args.log)
+    slack = worst_slack(args.log, args.kind)
     if slack is None:
-        print(f"check_slack: no 'worst slack max' line in {args.log}")
+        print(f"check_slack: no 'worst slack {args.kind}' line in {args.log}")
         return 1
     if slack >= 0:
         print(f"check_slack: {args.key} {slack} ps, met")
