@@ -17,6 +17,6 @@ r13-full-reroute,d6c24c8 and working tree,route,7.3,0.0,6.2,0,0,38926,105541
 r14-latest-rtl,3211df3,groute,5.2,0.0,9.5,3,,39119,107118
 r15-path-a-padding,3211df3,route,0.4,0.0,6.2,0,0,39119,107118
 r16-reset-hold,3211df3,route,5.3,0.0,4.2,0,0,39119,107118
-r17-denser-supply-mesh,6285b97,groute,-42.8,-10848.8,15.6,1,,38782,107139
-r18-head,6285b97,route,14.7,0.0,5.3,0,0,38782,107139
-r19-wider-supply-straps,6285b97,groute,,,,16,,38782,107139
+r17-denser-supply-mesh,6285b97,groute,-42.8,-10848.8,15.6,1,,38782,104602
+r18-head,6285b97,route,14.7,0.0,5.3,0,0,38782,104602
+r19-wider-supply-straps,6285b97,groute,,,,16,,38782,104602
