@@ -139,7 +139,7 @@ model-test:
 	python3 -m pytest model -q
 
 bench:
-	signoff run signoff/hoolock_fme.toml --only lock,design,bench,mutants -j 8 --out build/signoff/bench
+	signoff run signoff/hoolock_fme.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing. The slack gates read the tree's repair and the routed,
