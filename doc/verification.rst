@@ -70,3 +70,55 @@ run                         what it shows
 Results never depend on ``LANES``. The model shows it by computing every
 case at 4, 8 and 10 lanes with the wave order and abandonment of each, and
 comparing the words.
+
+Project checks
+--------------
+
+Besides the testbench, the project runs these checks of its own (targets in
+the make include of ``tools/``, each shown to fail once on a bad input by a
+test in ``tests/``):
+
+- a scan shift through every one of the 16 chains of a stitched netlist,
+  with each chain's length and inversion parity traced from the netlist,
+- a four-state simulation of the RTL in which no control output is unknown
+  after reset has acted,
+- an equivalence proof of the routed netlist against the RTL with scan held
+  off,
+- the floorplan check of the placed design against the outline, pin sides,
+  macro orientation, halos and routing layers,
+- slack gates on the repaired tree and the routed design.
+
+The block is one flat level, so flat timing is the sign-off command's own
+timing and needs no script of ours.
+
+Known weaknesses
+----------------
+
+The mutation check (30 mutants over all modules and 20 in control logic)
+catches 45 of 50. The five left change no output that the ports show, for
+these reasons:
+
+- a stuck bit below the rounding point of a path-B weighting add, whose
+  other addends are zero there, so no carry reaches the kept bits,
+- a wrong reset value of the current-MB stream's fetch flag, which only makes
+  that stream report itself primed early, while a window stream always
+  primes later,
+- a wrong reset value of a lane's last-beat flag, which flushes out before
+  any wave starts,
+- a wrong reset value of the window loader's low-half flag, whose only
+  effect is ``win_tready`` low for one cycle at the seventh edge after reset.
+  The testbench could catch it by checking that ``win_tready`` stays high
+  after reset until two sets of windows are accepted, which the interface
+  specification implies but the testbench does not yet check,
+- an announce strobe stuck high for one stream's anchor register, which
+  reloads an unchanged value.
+
+Other weaknesses found by reasoning:
+
+- The interpolation rounds once after both directions. It equals the
+  standard's process at integer and half positions, and can differ from a
+  decoder's by one step at quarter positions.
+- The 28-cycle bound of the statistics derivation is checked by an assertion
+  inside the RTL. At the ports the ``stats_bound`` run can only check a
+  looser bound, since the encoder rules put a field's last statistics beat
+  ahead of 32 luma beats.
