@@ -30,3 +30,13 @@ Router markers                             0           0
 =========================================  ==========  ==========
 
 The drop was not measured on r17 or r19, since neither routed.
+
+The drop maps show the worst points at the macros' own supply pins: the
+result queue at the southeast corner (23 mV), beyond the last VDD strap of M9,
+and the current-MB and window banks in the west columns (13 to 20 mV). r20
+widened only the M5 straps of the macro grid, from 0.12 to 0.312 um, and
+global routing again ended with two overflows at the lanes' path-A crowding.
+Every grid change so far has tipped that spot over, so the crowding comes
+first: each lane should take its own copy of the broadcast bits, so that
+placement no longer pulls the four path-A units together. The drop stays on
+the pending list until then.

@@ -20,3 +20,4 @@ r16-reset-hold,3211df3,route,5.3,0.0,4.2,0,0,39119,107118
 r17-denser-supply-mesh,6285b97,groute,-42.8,-10848.8,15.6,1,,38782,104602
 r18-head,6285b97,route,14.7,0.0,5.3,0,0,38782,104602
 r19-wider-supply-straps,6285b97,groute,,,,16,,38782,104602
+r20-wider-macro-straps,fba630c,groute,,,,2,,38782,104602
