@@ -10,7 +10,7 @@ MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
+.PHONY: signoff synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/hoolock_fme.v
@@ -152,6 +152,15 @@ ci: model-test bench route check test-check early
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/cts.log --pending signoff/pending --key cts_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_hold --kind min
+
+# SIGN-OFF
+# Outside CI: the whole design from its sources to the GDS, the sign-off command, and the project's own checks.
+signoff: route gds picture
+	signoff run signoff/hoolock_fme.toml -j 4
+	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) x-check
+	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt
 
 versions:
 	$(tool_versions)
