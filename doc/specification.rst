@@ -10,6 +10,8 @@ in waves of 64 cycles, and returns the best vector of every partition and
 mode to mode decision. The ports, beat formats and ordering rules are in the
 interface specification (Hoolock-FME interface specification). This document
 gives the arithmetic, the unit structure, the floorplan and the clocking.
+The RTL is frozen at commit 9e12f35. A later RTL change needs a reason from
+a report, a review or a failing test, written in its commit.
 
 The arithmetic follows the luma interpolation, weighted prediction and
 symmetric-mode vector derivation of GB/T 20090.16, *Information technology,

@@ -12,8 +12,11 @@ with twelve single-port SRAMs, built here with 4 lanes.
 ![layout](doc/layout.png)
 
 **Status: not signed off.** The design is routed and meets timing in both
-modes at every corner, but the sign-off command still fails on the items in
-`signoff/pending`. RTL freeze has not been declared.
+modes at every corner, and the first whole sign-off run (on r18) passed 27
+checks. It fails on the static IR drop, which stays open in
+`signoff/pending`. RTL freeze is declared at commit 9e12f35: an RTL change
+after it needs a reason from a report, a review or a failing test, written
+in its commit.
 
 ## Targets and results
 
@@ -23,7 +26,7 @@ reports behind them.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.485 GHz (673.4 ps), SS 0.63 V 100 C | setup +14.7 ps at SS, +146.3 ps at FF; hold +18.9 ps at SS, +5.3 ps at FF (flow's extraction) | r18 route log |
+| clock | 1.485 GHz (673.4 ps), SS 0.63 V 100 C | sign-off slack +15.3 ps setup, +3.3 ps hold, worst over both modes and every corner | sign-off on r18 |
 | cycles per MB times lanes | at most 3,840 | 896 x 4 = 3,584 (six 1080i60 channels) | bench run `workload` |
 | lanes | 4 to 10, planned 8 | 4, the bottom of the range, because the engine is over the planned size at every lane count | `runs/sizing.rst` |
 | cells | about 85,000 | 104,602 after synthesis (29,609 registers) | r18 synthesis |
@@ -31,29 +34,32 @@ reports behind them.
 | clock skew | at most 60 ps | 27.7 / 24.9 / 23.2 ps at SS / TT / FF | r18, `flow/clock_report.tcl` |
 | SLVT share | at most 25% | 20.0% | r18, `scripts/vt_share.py` |
 | outline | rectangle 1.6:1 at 62% utilization | core 248.9 x 155.8 um (1.60:1) at 62.0% before the tree and repair | r18 floorplan |
-| static IR drop | 3% per rail | 3.28% VDD, 3.14% VSS (open) | sign-off on the layout of commit 3211df3 |
+| static IR drop | 3% per rail | 3.03% VDD, 3.14% VSS (open) | sign-off on r18 |
+| power | none set | 116.4 mW on the workload run (SRAMs at the specification's estimates) | sign-off on r18 |
 | routing | signals on M1 to M7 | no overflow, no router violation | r18 |
 
 ## What is closed and what is open
 
-Closed on the layout of the RTL at commit 3211df3 by the sign-off command's
-own checks: size, structure, placement, equivalence, the RTL check, grid,
-coverage, LVS (metal traced to the cell pins, since the kit has no LVS deck),
-bench, gate simulation, electrical, parasitics, corners, power, macros,
-routing, clocks, constrained and sdc. The mutation check catches 45 of 50
-mutants, and the five left change no output at the ports (listed in
-`doc/verification.rst`).
+Closed by the sign-off command on r18: lock, size, structure, placement,
+design, grid, LVS (metal traced to the cell pins, since the kit has no LVS
+deck), equivalence, crossings, bench, coverage, electrical, parasitics,
+slack, corners, power, macros, the RTL check, routing, exceptions,
+constrained, clocks, sdc, gate simulation, DRC, mutants and goals
+(`runs/signoff-r18.rst`). The mutation check catches 45 of 50 mutants, and
+the five left change no output at the ports (`doc/verification.rst`). The
+project's own checks pass on the routed netlist: the scan shift through all
+16 chains, the four-state reset check, the equivalence proof against the RTL,
+the floorplan check, and the slack gates.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- static IR drop above 3% on both rails at the macros,
-- the reset crossing, fixed in the RTL since (the test bypass now passes
-  through a cell of its own) and not yet confirmed on a layout,
-- the sign-off slack misses of that layout (a shift-mode hold on the reset
-  input and a 0.8 ps setup miss on a window-fill input), fixed in the flow
-  since,
+- the static IR drop, 3.03% on VDD and 3.14% on VSS against 3%, listed in
+  `signoff/pending`. Every denser supply grid tried so far overflowed global
+  routing where the four lanes' path-A units crowd at the die centre, so the
+  next step is a broadcast copy for each lane (`runs/r17-supply-mesh.rst`),
 - the size above the planned 85,000 cells and the lane count of 4, which
-  carries six channels rather than twelve.
+  carries six channels rather than twelve (`runs/sizing.rst`),
+- the hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
 
 ## Using the repository
 
