@@ -10,7 +10,7 @@ MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: signoff synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
+.PHONY: signoff handoff synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/hoolock_fme.v
@@ -152,6 +152,21 @@ ci: model-test bench route check test-check early
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/cts.log --pending signoff/pending --key cts_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_hold --kind min
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, a timing view and SPEF for each corner, the final netlist and the SDC of each mode, all from
+# the one routed database in $(FLOW_DIR).
+HANDOFF_DIR ?= build/handoff
+handoff: $(FLOW_DIR)/final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	grep -v "set_driving_cell .*get_ports clk\]" constraints/func.sdc > $(HANDOFF_DIR)/func_views.sdc
+	for corner in $(CORNERS); do FLOW_CORNER=$$corner FLOW_IN=$(FLOW_DIR)/final.odb FLOW_OUT=$(HANDOFF_DIR) \
+		FLOW_SDC=$(HANDOFF_DIR)/func_views.sdc $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/hoolock_fme.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/hoolock_fme.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)
 
 # SIGN-OFF
 # Outside CI: the whole design from its sources to the GDS, the sign-off command, and the project's own checks.

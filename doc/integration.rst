@@ -66,12 +66,12 @@ stop the engine, and only a reset recovers it.
 Hand-off views
 --------------
 
-The hand-off views come from one routed database: the GDS, the LEF
-abstract, Liberty timing views for the slow, typical and fast corners (each
-written in a session of its own, since a session with several corners loaded
-gives the fast view the slow clock-to-output), the final netlist, the SPEF of
-each corner and the SDC of each mode. Today the flow builds the GDS
-(``make gds``) and the final netlist, and the SDC of each mode is in
-``constraints/``. The target for the LEF, Liberty and SPEF views is not
-written yet. The README states from which run and commit the views come, and
-whether that run was signed off.
+``make handoff`` writes the hand-off views into ``build/handoff/`` from
+one routed database: the GDS, the LEF abstract, a Liberty timing view and
+the SPEF of each corner (slow, typical and fast, each written in a session
+of its own, since a session with several corners loaded gives the fast view
+the slow clock-to-output), the final netlist and the SDC of each mode. The
+timing views are written from a copy of the functional SDC without the clock
+port's driving cell, which would otherwise be counted into every arc. The
+README states from which run and commit the views come, and whether that
+run was signed off.

@@ -59,7 +59,8 @@ Open:
   next step is a broadcast copy for each lane (`runs/r17-supply-mesh.rst`),
 - the size above the planned 85,000 cells and the lane count of 4, which
   carries six channels rather than twelve (`runs/sizing.rst`),
-- the hand-off views (LEF, Liberty, SPEF, SDC) have no make target yet.
+- the hand-off views of `make handoff` (GDS, LEF abstract, Liberty and SPEF
+  of each corner, netlist, SDC) come from r18, which is not signed off.
 
 ## Using the repository
 
