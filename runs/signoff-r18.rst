@@ -18,7 +18,14 @@ judge, and two failed::
              lane_cycles_per_mb=3584
 
 The record check failed only because no recorded run existed yet. The same
-layout was then run again with ``--record`` to write ``runs/signoff.csv``.
+layout was then run again with ``--record`` (51 minutes), which wrote
+``runs/signoff.csv`` and gave the same figures and the same failures. Its
+verdict is SIGNOFF FAIL, not OPEN, although the two drop items stand in
+``signoff/pending``: the locked sign-off folder holds no pending list, which
+counts as an empty locked one, so the project's list may add only rows that
+start with 'tool:'. The drop is a miss of the design, not of the tool, so the
+rows stay as the project's record and the verdict stays FAIL until the drop
+is closed.
 
 Compared with the run on the layout of commit 3211df3, the reset crossing
 now passes (the test bypass goes through its own cell), and slack passes in

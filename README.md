@@ -13,8 +13,10 @@ with twelve single-port SRAMs, built here with 4 lanes.
 
 **Status: not signed off.** The design is routed and meets timing in both
 modes at every corner, and the first whole sign-off run (on r18) passed 27
-checks. It fails on the static IR drop, which stays open in
-`signoff/pending`. RTL freeze is declared at commit 9e12f35: an RTL change
+checks. Its verdict is SIGNOFF FAIL, on the static IR drop alone, which is
+listed in `signoff/pending` with its figure (the locked limits admit no
+pending rows but 'tool:' ones, so the list does not turn the verdict into
+OPEN). `runs/signoff.csv` holds that run's recorded figures. RTL freeze is declared at commit 9e12f35: an RTL change
 after it needs a reason from a report, a review or a failing test, written
 in its commit.
 
