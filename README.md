@@ -74,7 +74,7 @@ Open:
 - `rtl/` holds the design, `tb/` the testbenches and the simulation models of
   the SRAMs and kit cells.
 - `constraints/` holds the SDC of each mode, `flow/` the layout scripts,
-  `scripts/` the project's own checks and helpers, and `runs/` the run table
+  `scripts/` the project's own checks and utilities, and `runs/` the run table
   and records.
 - `tools/` holds everything that names the synthesis, layout, simulation and
   equivalence tools, with their versions and the step each one runs.
