@@ -165,3 +165,110 @@ Second reading
        fields is not forced.
      - testbench run ``forced`` (a fully forced channel with no statistics
        after reset)
+
+Closure review
+--------------
+
+The closure runs were preceded by a review of what had landed, and the
+change to path B that it caused was reviewed again by working concrete
+cases through the requirements and the changed specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The engine rounded once after both directions, while the standard
+       rounds at the four diagonal quarter positions as the mean of the
+       nearest integer sample and the central half sample. A backward
+       vector on a diagonal over a textured patch gave a prediction one
+       step off, so a SAD and possibly a winner changed.
+     - serious
+     - The specification states the standard's process for every fraction
+       that each path reaches. The model and path B follow it at the
+       diagonals (commits bfa9c14 and 36f759c).
+     - model tests of all 25 offsets against the standard's process; the
+       ``fractions`` step of run ``reset_points``, which the frozen RTL
+       fails at result word 19
+   * - F2
+     - The verification plan called the window loader's reset-value mutant
+       invisible, but it holds ``win_tready`` low for one cycle after reset.
+     - moderate
+     - The testbench fails a run in which ``win_tready`` or ``cmd_ready``
+       falls after reset before two sets are accepted. The other four
+       survivors are argued equivalent in the verification plan.
+     - a copy of the RTL with the mutant fails all twelve runs
+   * - F3
+     - The clock script judged insertion and skew over registers only. On
+       r16 the tree spanned 56.6 ps over all sinks, 3.4 ps from the limit,
+       and its latest sink was an SRAM.
+     - moderate
+     - The script judges every register and SRAM clock pin at every corner,
+       and the README names the sinks that a figure covers.
+     - r21 and later runs, ``flow/clock_report.tcl`` (29,785 sinks)
+   * - F4
+     - The layout picture showed mostly routing, and neither the macros nor
+       the units.
+     - minor
+     - The picture is drawn from the DEF with the outlines, the twelve
+       macros labelled, cells coloured by unit and the M8 and M9 straps
+       faint, without signal routing.
+     - ``scripts/layout_picture.py``, the README's picture
+   * - F5
+     - The specification kept 85,000 cells as an open estimate after the
+       first synthesis had corrected it.
+     - minor
+     - The specification's floorplan section and the README give the
+       planned size of about 105,000 cells at 4 lanes, with the counts by
+       unit.
+     - ``runs/sizing.rst`` (r21 synthesis, 106,185 cells)
+   * - B1
+     - Path B's horizontal stage does not fit 460 ps in LVT, and the change
+       put a 2:1 select of the output bits after its 25-bit adder. On r21
+       its worst path takes 511.8 ps of logic in 18 cells, 15 of them SLVT,
+       with the new select last.
+     - moderate
+     - No RTL change. The stage closes with SLVT within the cap (+13.3 ps
+       in the flow's extracted timing, sign-off setup +16.9 ps over the
+       design), and the specification's timing plan says so. Halving the
+       vertical sums at a diagonal removes the select and the 25th bit,
+       and is the fix if a later run loses the slack.
+     - sign-off setup at SS, SLVT share script
+   * - B2
+     - The timing plan's 460 ps does not follow from its own deductions.
+       673.4 - 20 - 77 - 24 is 552.4 ps, about 525 ps after the derate.
+     - minor
+     - The timing plan gives 525 ps and names the 65 ps that the 460 ps
+       keeps for wire and gated-clock skew.
+     - the specification's timing plan
+   * - B3
+     - At a diagonal the validity rule keeps the quarter-sample tap span.
+       With backward offset +1 and anchor column 1 the rule needs column
+       -1, so the candidate is invalid, while the taps used lie in columns
+       0 to 18.
+     - minor
+     - The specification says so. The model and the RTL agree, and the
+       rule stays as frozen.
+     - the model's validity, every testbench run
+   * - B4
+     - The specification said that path B adds the anchor's sample at a
+       diagonal, where each output adds its own integer sample. A
+       testbench written from the text would be wrong.
+     - minor
+     - The specification, the verification plan's ``symmetric`` row and a
+       comment in path B are corrected.
+     - the ``fractions`` step of run ``reset_points``
+
+The reviewer also simulated path B alone against the model over 40,650
+vectors at all 25 offsets, with sample patterns of 0 and 255 that reach the
+end of every stated range, and found no difference. The stated widths hold:
+one-way sums within 16 bits after the lift, v within -2,611,200 to
+6,789,120, the diagonal sum within 25 bits signed (-2,594,816 to
+10,983,424), and the value before the clip within 10 bits signed. The
+change adds about 430 cells a lane, and the design at 106,185 cells stays
+3,815 cells under what the sign-off machine fits in one level.

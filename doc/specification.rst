@@ -127,7 +127,10 @@ is counted in its MB's header and never wins.
 - The taps lie inside the 32 x 32 window. For offset e around anchor a, the
   columns used are a + lo(e) to a + 15 + hi(e), with lo = (-2, -2, 0, -2, -1)
   and hi = (1, 2, 0, 2, 2) for e = (-2, -1, 0, 1, 2), and the same holds for
-  rows. They must lie in 0 to 31.
+  rows. They must lie in 0 to 31. At the diagonal positions the rule keeps
+  the span of the quarter-sample set, which covers the half-sample taps
+  used there, so a few candidates at the window's edge are invalid although
+  their taps lie inside it.
 
 Field-distance scaling spreads the derived vectors. With equal distances that
 divide 512 (1, 2, 4, 8, 16), vb = -vf exactly and all nine symmetric points
@@ -197,8 +200,9 @@ to 15), with window samples s[row][column]:
 
 cx and cy are the sets of the offsets ex and ey, except at the four
 diagonal quarter positions (|ex| = |ey| = 1), where they are the half-sample
-sets of 2 ex and 2 ey. There v is 256 j', the anchor's own sample is the
-nearest integer sample, and the last line is the standard's mean.
+sets of 2 ex and 2 ey. There v is 256 j', the output's own integer sample
+s[ay + i][ax + j] is the nearest integer sample, and the last line is the
+standard's mean.
 Everywhere else v is the product of the standard's two 1-D filters over
 unrounded values, so one rounding gives exactly the standard's sample. The
 one-way sums lie in -8,160 to 40,800 (17 bits signed), v in -2,611,200 to
@@ -211,8 +215,8 @@ one-way sums lie in -8,160 to 40,800 (17 bits signed), v in -2,611,200 to
 - Path B evaluates the backward part of a symmetric candidate, whose
   derived offsets can take any pair in -2 to +2, so it reaches all 16
   fractions. It filters the columns first with cy, then the rows with cx,
-  and at the diagonals adds the anchor's sample with the rounding half into
-  the row filter's sum.
+  and at the diagonals adds each output's own integer sample with the
+  rounding half into the row filter's sum.
 
 Mode decision can therefore reuse the winners' vectors directly.
 
@@ -430,9 +434,20 @@ Timing plan
 -----------
 
 At the slow corner (SS, 0.63 V, 100 C) a stage has 673.4 ps. Less 20 ps of
-uncertainty, about 77 ps of clock-to-output and 24 ps of setup, and the 5%
-derate, about 460 ps remain for logic and wire. Every stage of the RTL is
-written for 460 ps.
+uncertainty, about 77 ps of clock-to-output and 24 ps of setup, 552 ps
+remain, and about 525 ps after the 5% derate. The RTL is written for
+460 ps a stage, which keeps about 65 ps for wire and for the skew between a
+gated launch clock and its capture clock.
+
+One stage does not meet that plan in LVT. Path B's horizontal filter (into
+``rounded_3``) sums nine rows in a 25-bit adder and then selects the
+diagonal's output bits. On r21 its worst path has 18 cells, 15 of them
+SLVT, and takes 511.8 ps of logic. With 63.6 ps of clock-to-output, 33.3 ps
+of setup and 31.5 ps of skew from its gated launch clock it closes at
++13.3 ps in the flow's extracted timing. It therefore depends on SLVT
+within the 25% cap. Halving the vertical sums at a diagonal would remove
+the select and the 25th bit, and is the fix if a later run loses this
+slack.
 
 - Interpolation takes two stages (one per direction), weighting two (the
   8 x 8 multiply ending in carry-save form, then the carry-propagate add
@@ -469,24 +484,52 @@ sums (six fields between a reference pair in coding order).
 Floorplan
 ---------
 
-We estimate 85,000 cells, about 12,000 um2 of standard cells and 7,051 um2
-of macros. At 62% utilization the core is about 30,700 um2, 222 x 139 um at
-1.6:1. The first synthesis fixes these figures.
+The first synthesis corrected the plan's estimate of 85,000 cells. A lane
+takes about 12,000 cells and the units outside the lanes about 57,000, so
+8 lanes would need about 155,000 cells, past what the sign-off machine fits
+in one level. The engine is therefore built with 4 lanes, the bottom of the
+accepted range, and the planned size is about 105,000 cells at 4 lanes. The
+synthesis of run r21 gives 106,185 cells (29,773 registers):
+
+========================================  ========
+unit                                      cells
+========================================  ========
+lanes (4), path B                         27,319
+lanes (4), path A                         11,833
+lanes (4), cost accumulators              5,281
+lanes (4), weighting, average, glue       4,985
+statistics unit and weight file           17,671
+window streams (4)                        16,796
+candidate generator and scheduler         4,163
+compare unit                              3,134
+window loader                             3,079
+command decoder                           2,662
+top (broadcast stage, reset, glue)        5,568
+results, loaders, skids, SRAM wrappers    3,694
+total                                     106,185
+========================================  ========
+
+The cells take 17,141 um2 and the macros 7,052 um2. At 62% utilization and
+1.6:1 the core is 249.64 x 156.33 um, and with a margin of 1.08 um on each
+side the die is 39,908 um2, within the goal of 40,600 um2.
 
 - The clock and reset enter at the southwest corner.
-- West, about 90 um wide: the eight window banks and the two current-MB
-  buffers in three columns of at most three macros (126 um of the 139 um
-  core height), with each field's pair adjacent and the pin edges facing a
-  channel, and a fourth narrow column with the statistics table at the
-  southwest. The channels hold the capture flip-flops, the row buffers and
-  the patch registers of their fields.
-- Middle: the lanes as horizontal strips, about 14 um tall, over the upper
-  116 um, fed at their west ends by the broadcast and ending at the east in
-  their cost accumulators.
-- East, about 32 um wide: the compare unit, the result queue and the result
-  pins.
-- South, a strip of about 20 um under the lanes: the command decoder and
-  scheduler, with the statistics unit at its west end beside its table.
+- West, about 95 um wide: the eight window banks and the two current-MB
+  buffers in three columns (127 to 129 um of the 156 um core height), with
+  each field's pair adjacent and the pin edges facing an 18 um channel, and
+  a fourth narrow column with the statistics table at the southwest. The
+  channels hold the capture flip-flops, the row buffers and the patch
+  registers of their fields. A strip of 8 um along each macro's pin edge is
+  kept half empty for pin access and hold buffers.
+- Middle: the four lanes, fed at their west ends by the broadcast and ending
+  at the east in their cost accumulators. The lanes are not fenced. Their
+  path A cells keep a free site on each side, because the shared broadcast
+  bits otherwise pull the four interpolation units into one spot, where M4
+  overflowed at global routing.
+- East: the compare unit, the result queue in the southeast corner and the
+  result pins.
+- South, under the lanes: the command decoder and scheduler, with the
+  statistics unit at its west end beside its table.
 - North edge: the scan pins.
 
 Clocking

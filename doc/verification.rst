@@ -54,7 +54,7 @@ run                         what it shows
                             but wins an 8x8 one, with abandonment active (R7)
 ``+test=symmetric``         symmetric candidates at distance ratios 1, 1.5, 2.5 and 5 (R8), and
                             MBs won by a symmetric candidate in each lane, with forced odd scales
-                            and a path B sum within 8 below a rounding step in every beat column
+                            and every path B sum one grain below a rounding step, or on one
 ``+test=invalid``           invalid candidates at window edges and disabled fields, clipping of
                             weights and samples
 ``+test=two_b``             two B pictures between references, a different mean in every field
@@ -64,7 +64,8 @@ run                         what it shows
                             other set; late windows and luma leave idle gaps between MBs
 ``+test=reset_points``      resets in mid-fill, at the start of an MB (2, 9, 24 and 90 cycles
                             after its inputs are complete), in mid-MB and in mid-result, each
-                            followed by traffic, then the ``sets`` case checked in full
+                            followed by traffic, then the ``fractions`` case (every backward
+                            fraction at a rounding step) and the ``sets`` case checked in full
 ==========================  ====================================================================
 
 Results never depend on ``LANES``. The model shows it by computing every
@@ -138,9 +139,14 @@ can show at the ports:
 
 Other weaknesses found by reasoning:
 
-- The interpolation rounds once after both directions. It equals the
-  standard's process at integer and half positions, and can differ from a
-  decoder's by one step at quarter positions.
+- Path A is checked only at the positions that the nine-point cross
+  reaches (integer, and half and quarter positions on a row or column).
+  Path B follows the standard's process at all 16 backward fractions since
+  commit 36f759c, and the ``fractions`` step of run ``reset_points`` puts
+  each of them on or one grain below a rounding step.
+- A failing run prints ``BENCH FAIL`` and ends with ``$finish``, so the
+  simulator exits with status 0. The sign-off command reads the printed
+  line, and any other script that runs the testbench must read it too.
 - The 28-cycle bound of the statistics derivation is checked by an assertion
   inside the RTL. At the ports the ``stats_bound`` run can only check a
   looser bound, since the encoder rules put a field's last statistics beat

@@ -119,7 +119,7 @@ module hoolock_lane_path_b
 
   for (genvar j = 0; j < 4; j++) begin : g_horizontal
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [24:0] sum;                    // bits 13:0 only carry into the rounding
+    logic [24:0] sum;                    // the bits below the output only carry into the rounding
     /* verilator lint_on UNUSEDSIGNAL */
     logic [24:0] centre;
 

@@ -27,26 +27,36 @@ lane fell to 12,223 cells with the same function.
 Cells by unit
 -------------
 
-========================================  ============  ============  ============
-unit                                      8 lanes       4 lanes       4 lanes
-                                          (861a89e)     (861a89e)     (d1d644f)
-========================================  ============  ============  ============
-lanes                                     95,320        47,700        47,700
-window streams (4)                        28,504        28,192        16,848
-statistics unit                           17,256        17,195        17,195
-compare unit                              12,401        9,096         3,139
-candidate generator                       7,206         6,291         4,110
-top (broadcast stage, scheduler, glue)    7,051         7,548         6,069
-command decoder                           5,292         4,847         2,650
-window loader                             3,288         2,525         2,600
-other (result, loaders, skids, wrappers)  4,826         6,204         6,807
-total                                     181,144       129,598       107,118
-========================================  ============  ============  ============
+========================================  ============  ============  ============  ============
+unit                                      8 lanes       4 lanes       4 lanes       4 lanes
+                                          (861a89e)     (861a89e)     (d1d644f)     (087d214)
+========================================  ============  ============  ============  ============
+lanes                                     95,320        47,700        47,700        49,418
+window streams (4)                        28,504        28,192        16,848        16,796
+statistics unit                           17,256        17,195        17,195        17,671
+compare unit                              12,401        9,096         3,139         3,134
+candidate generator                       7,206         6,291         4,110         4,059
+top (broadcast stage, scheduler, glue)    7,051         7,548         6,069         5,672
+command decoder                           5,292         4,847         2,650         2,662
+window loader                             3,288         2,525         2,600         3,079
+other (result, loaders, skids, wrappers)  4,826         6,204         6,807         3,694
+total                                     181,144       129,598       107,118       106,185
+========================================  ============  ============  ============  ============
 
-The last column comes after area work on the window streams (fill rows
+The column of d1d644f comes after area work on the window streams (fill rows
 written by word under clock gates, registers stored in the flip-flops'
 native polarity) and on the control units (records that keep only cost and
 position, one comparator a partition, clock gates in place of load enables).
+
+The column of 087d214 is the RTL of run r21, counted by
+``scripts/unit_cells.py`` on its synthesized netlist with the scheduler's
+candidate generator split out. Its rows are counted by name prefix, so they
+can split the top and the small units differently from the earlier columns.
+Path B's diagonal quarter positions (commit 36f759c) and the SRAM clock
+gates (commit 087d214) brought the design from 104,602 cells (r18) to
+106,185. The lanes take 49,418 of them, 12,355 a
+lane, of which path B is 6,830. That leaves about 3,800 cells under the
+110,000 that the sign-off machine fits in one level, so ``LANES`` stays 4.
 
 Choice and throughput
 ---------------------
