@@ -23,6 +23,16 @@ global_route -congestion_report_file $out.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack routed
 
+# PORT HOLD MARGIN
+# The port delays are referenced to the register whose clock lies nearest the mean, and which register that is
+# depends on the corners loaded, while sign-off times each corner alone. On r21 the path from win_tdata[13] had
+# 12.9 ps of hold slack at FF in the flow with both corners loaded, 5.0 ps with the fast corner alone, and -1.8 ps
+# in sign-off's shift mode. The data inputs therefore keep a hold margin of their own, which repair meets only
+# where the slow corner's setup allows.
+set data_inputs [get_ports {rst_n win_tvalid win_tlast win_tuser win_tdata[*] mb_tvalid mb_tlast mb_tuser mb_tdata[*]
+    cmd_valid cmd_data[*] res_ready scan_in[*]}]
+set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $data_inputs
+
 # REPAIR
 # The design is routed again in full after repair. An incremental route kept the first routes and left one
 # gcell edge over capacity in the gap between two stacked window banks.
@@ -44,6 +54,8 @@ report_design_area
 report_checks -path_delay max -group_path_count 20 -format end -digits 1
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
+report_checks -path_delay min -from $data_inputs -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -from $data_inputs -group_path_count 5 -format end -digits 1
 
 # SAVE
 write_db $out.odb

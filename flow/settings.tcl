@@ -74,6 +74,8 @@ set skew_limit 60
 # Setup and hold are repaired at the slow and the fast corner together, from the tree onwards.
 set repair_corners {ss ff}
 set hold_margin 10
+# The data inputs take 8 ps more at global route (global_route.tcl).
+set port_hold_margin 8
 # Sign-off read the window skid's input paths 1.2 ps slower than the flow's extraction (run r15), so setup repair
 # keeps 5 ps in hand.
 set setup_margin 5
