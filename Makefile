@@ -168,7 +168,9 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_clock.txt
 		FLOW_SDC=$(HANDOFF_DIR)/func_views.sdc $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/hoolock_fme.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/hoolock_fme.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	for mode in func shift; do FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=constraints/$$mode.sdc FLOW_OUT=$(HANDOFF_DIR)/hoolock_fme_$$mode.sdc \
+		$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log) || exit 1; grep -h "^handoff:" $(HANDOFF_DIR)/sdc_$$mode.log; done
+	! grep -l "source\|at_mean_arrival" $(HANDOFF_DIR)/hoolock_fme_func.sdc $(HANDOFF_DIR)/hoolock_fme_shift.sdc
 	ls $(HANDOFF_DIR)
 	python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(HANDOFF_DIR)/hoolock_fme.lef \
 		--netlist $(HANDOFF_DIR)/hoolock_fme.v $(foreach corner,$(CORNERS),--lib $(corner)=$(HANDOFF_DIR)/hoolock_fme_$(corner).lib) \
@@ -177,7 +179,7 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_clock.txt
 # SIGN-OFF
 # Outside CI: the whole design from its sources to the GDS, the sign-off command, and the project's own checks.
 signoff: route gds picture
-	signoff run signoff/hoolock_fme.toml -j 4
+	signoff run signoff/hoolock_fme.toml -j 4 --record
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
