@@ -170,7 +170,7 @@ handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_clock.txt
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/hoolock_fme.v
 	for mode in func shift; do FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=constraints/$$mode.sdc FLOW_OUT=$(HANDOFF_DIR)/hoolock_fme_$$mode.sdc \
 		$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log) || exit 1; grep -h "^handoff:" $(HANDOFF_DIR)/sdc_$$mode.log; done
-	! grep -l "source\|at_mean_arrival" $(HANDOFF_DIR)/hoolock_fme_func.sdc $(HANDOFF_DIR)/hoolock_fme_shift.sdc
+	! grep -l "^source \|at_mean_arrival" $(HANDOFF_DIR)/hoolock_fme_func.sdc $(HANDOFF_DIR)/hoolock_fme_shift.sdc
 	ls $(HANDOFF_DIR)
 	python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(HANDOFF_DIR)/hoolock_fme.lef \
 		--netlist $(HANDOFF_DIR)/hoolock_fme.v $(foreach corner,$(CORNERS),--lib $(corner)=$(HANDOFF_DIR)/hoolock_fme_$(corner).lib) \
