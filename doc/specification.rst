@@ -199,7 +199,7 @@ to 15), with window samples s[row][column]:
     p = clip((v + 16384 s[ay + i][ax + j] + 16384) >> 15, 0, 255)        if |ex| = |ey| = 1
 
 cx and cy are the sets of the offsets ex and ey, except at the four
-diagonal quarter positions (|ex| = |ey| = 1), where they are the half-sample
+diagonal quarter positions (``|ex| = |ey| = 1``), where they are the half-sample
 sets of 2 ex and 2 ey. There v is 256 j', the output's own integer sample
 s[ay + i][ax + j] is the nearest integer sample, and the last line is the
 standard's mean.
@@ -463,17 +463,50 @@ slack.
 - Port budgets of 370 ps (window fill) leave about 260 ps for the first
   stage, so every port is registered next to its pin.
 
+Known risks
+-----------
+
+The requirements name four risks. Each figure below comes from run r22,
+timed on its routed database with the sign-off form of the functional
+constraints and the flow's extraction at SS, one corner a session, unless
+the line names the sign-off run.
+
+- The best-cost fan-out. The compare unit's 27 records reach every lane
+  through one full register stage (``best_c`` in each lane), and the
+  single-cycle loop compares the running totals only with lane-local
+  registers. The record-to-lane stage has +304.6 ps of slack. The loop
+  itself (running total to the abandon flag, ``u_cost_acc.live``) has
+  +22.8 ps.
+- The window broadcast from eight banks. Each window stream captures its
+  bank's read beside the macro and builds a patch register, and one
+  repeater stage (``broadcast``) carries the patches into the lanes. The
+  stream-to-repeater stage has +374.0 ps and the repeater-to-lane stage
+  +77.6 ps, into path A's tap registers of lane 1.
+- The clock at the far corner. The 367 registers within 20 um of the
+  northeast die corner, the far end from the clock pin, have a mean
+  arrival of 260.9 ps and a latest of 267.9 ps at SS. Over all 29,785 sinks
+  the insertion is 273.7 / 213.9 / 182.5 ps and the skew 24.0 / 20.5 /
+  19.7 ps at SS / TT / FF, within 380 and 60 ps.
+- The weighting multipliers under the SLVT cap. SLVT takes 22.9% of the
+  cells against the 25% cap. Most of it is in path B (11,054 cells, 39% of
+  all SLVT), whose horizontal filter closes only with SLVT (Timing plan),
+  then the statistics unit (18%), repair and port buffers (13%), path A
+  (9%), the cost accumulators (8%) and the clock tree (5%). The weighting
+  units themselves hold 1,142 SLVT cells, 14% of their own cells. The
+  worst setup slack of the sign-off run is +17.6 ps, in the statistics
+  dividers.
+
 Memories
 --------
 
-==============================  =====  ==================  ============================================
-memory                          count  macro               use
-==============================  =====  ==================  ============================================
-reference window                8      ``fakeram_256x64``  four fields, two banks each, ping-ponged by MB
-current MB                      2      ``fakeram7_128x64`` ping-ponged by MB, 32 words of luma each
-result queue                    1      ``fakeram7_128x64`` four MBs of 28 words, 32-word slots
-statistics table                1      ``fakeram7_256x32`` 16 field sums a channel, 192 of 256 words
-==============================  =====  ==================  ============================================
+==============================  =====  ===================  ============================================
+memory                          count  macro                use
+==============================  =====  ===================  ============================================
+reference window                8      ``fakeram_256x64``   four fields, two banks each, ping-ponged by MB
+current MB                      2      ``fakeram7_128x64``  ping-ponged by MB, 32 words of luma each
+result queue                    1      ``fakeram7_128x64``  four MBs of 28 words, 32-word slots
+statistics table                1      ``fakeram7_256x32``  16 field sums a channel, 192 of 256 words
+==============================  =====  ===================  ============================================
 
 Every macro sits behind a wrapper (``hoolock_sram_256x64``,
 ``hoolock_sram_128x64``, ``hoolock_sram_256x32``). The statistics table

@@ -73,22 +73,22 @@ Window stream
 
 ``hoolock_win_stream`` (one a reference field):
 
-=================  ===  =========================================================
-signal             dir  function
-=================  ===  =========================================================
-test_enable        in   clock-gate test enable (scan_en)
-ann_valid          in   pulse: the next wave is announced
-ann_active         in   the field is used in that wave (else the stream idles)
-ann_bank           in   bank of the pair to read
-ann_ax, ann_ay     in   signed 8-bit anchor of the region, in window samples
-primed             out  high while the announced wave's first five region rows are held
-wave_start         in   pulse, cycle S
-patch_valid        out  beat of the running wave
-patch[319:0]       out  5 rows x 8 samples, row u and column v at bits 8 (8u + v)
-rd_en[1:0]         out  read of bank 0 or 1 (one-hot)
-rd_addr[7:0]       out  word address
-rd_data0, rd_data1 in   captured read data of banks 0 and 1
-=================  ===  =========================================================
+==================  ===  =========================================================
+signal              dir  function
+==================  ===  =========================================================
+test_enable         in   clock-gate test enable (scan_en)
+ann_valid           in   pulse: the next wave is announced
+ann_active          in   the field is used in that wave (else the stream idles)
+ann_bank            in   bank of the pair to read
+ann_ax, ann_ay      in   signed 8-bit anchor of the region, in window samples
+primed              out  high while the announced wave's first five region rows are held
+wave_start          in   pulse, cycle S
+patch_valid         out  beat of the running wave
+patch[319:0]        out  5 rows x 8 samples, row u and column v at bits 8 (8u + v)
+rd_en[1:0]          out  read of bank 0 or 1 (one-hot)
+rd_addr[7:0]        out  word address
+rd_data0, rd_data1  in   captured read data of banks 0 and 1
+==================  ===  =========================================================
 
 The region holds window rows ay - 2 to ay + 17 and columns ax - 2 to
 ax + 17. Patch row u of beat t is window row ay + (t / 4) + u - 2, and patch
@@ -188,14 +188,14 @@ Statistics unit and weight lookup
 ``rd_en``, ``rd_addr[7:0]``, ``rd_data[31:0]``; ``test_enable``; and the
 lookup:
 
-==================  ===  ===============================================
-signal              dir  function
-==================  ===  ===============================================
-lookup_channel[3:0] in   channel of the MB being started
-lookup_field[3:0]   in   its current field id
-lookup_hit          out  a set with that tag is present
-lookup_scale[31:0]  out  scale of reference fields 0 to 3, 8 bits each
-lookup_shift[31:0]  out  shift of reference fields 0 to 3, signed, 8 bits each
-==================  ===  ===============================================
+===================  ===  ===============================================
+signal               dir  function
+===================  ===  ===============================================
+lookup_channel[3:0]  in   channel of the MB being started
+lookup_field[3:0]    in   its current field id
+lookup_hit           out  a set with that tag is present
+lookup_scale[31:0]   out  scale of reference fields 0 to 3, 8 bits each
+lookup_shift[31:0]   out  shift of reference fields 0 to 3, signed, 8 bits each
+===================  ===  ===============================================
 
 The lookup outputs are registered and follow the inputs one cycle later.

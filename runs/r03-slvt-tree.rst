@@ -1,5 +1,5 @@
 r03: SLVT clock tree, and the RTL at the end of the session
-==========================================================
+===========================================================
 
 With over 40,000 sinks the tree builder makes ten levels. LVT buffers put the registers at 384 to 406 ps
 at SS, over the 380 ps limit. We moved the tree, its root and the SRAM clock buffers to SLVT cells,

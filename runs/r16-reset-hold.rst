@@ -19,19 +19,19 @@ repair at the tree and on global routes now keeps 5 ps in hand.
 
 The netlist is r15's (commit 3211df3), so the stages from the floorplan on ran again.
 
-=========================================  ===============  ===============
-Figure                                     r15              r16
-=========================================  ===============  ===============
-WNS after the tree's repair, SS / FF (ps)  +1.5 / +143.9    +1.0 / +135.5
-Hold after the tree's repair, SS / FF      +16.4 / +10.0    +16.4 / +9.8
-Overflow, first route / after repair       0 / 0            0 / 0
-WNS after repair on routes, SS (ps)        -2.8             -0.2
-Router markers                             0                0
-Extracted WNS, SS / FF (ps)                +0.4 / +145.9    +5.3 / +144.6
-Extracted hold WNS, SS / FF (ps)           +14.9 / +6.2     +18.8 / +4.2
-Shift hold, rst_n to the synchronizer, FF  -18.8 (sign-off) +21.6 (flow)
-SLVT share after the tree / routed         21.5% / 21.7%    20.2% / 20.0%
-=========================================  ===============  ===============
+=========================================  ================  ===============
+Figure                                     r15               r16
+=========================================  ================  ===============
+WNS after the tree's repair, SS / FF (ps)  +1.5 / +143.9     +1.0 / +135.5
+Hold after the tree's repair, SS / FF      +16.4 / +10.0     +16.4 / +9.8
+Overflow, first route / after repair       0 / 0             0 / 0
+WNS after repair on routes, SS (ps)        -2.8              -0.2
+Router markers                             0                 0
+Extracted WNS, SS / FF (ps)                +0.4 / +145.9     +5.3 / +144.6
+Extracted hold WNS, SS / FF (ps)           +14.9 / +6.2      +18.8 / +4.2
+Shift hold, rst_n to the synchronizer, FF  -18.8 (sign-off)  +21.6 (flow)
+SLVT share after the tree / routed         21.5% / 21.7%     20.2% / 20.0%
+=========================================  ================  ===============
 
 The routed tree on extracted wires::
 

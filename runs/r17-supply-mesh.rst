@@ -19,15 +19,15 @@ columns, where the drop peaks, rather than on M8 and M9.
 
 r18 is the layout of the current RTL (commit 6285b97) with the mesh of r16:
 
-=========================================  ==========  ==========
-Figure                                     r16         r18
-=========================================  ==========  ==========
-WNS after the tree's repair, SS (ps)       +1.0        +0.1
-Overflow after repair                      0           0
-Extracted WNS, SS / FF (ps)                +5.3        +14.7 / +146.3
+=========================================  ============  ==============
+Figure                                     r16           r18
+=========================================  ============  ==============
+WNS after the tree's repair, SS (ps)       +1.0          +0.1
+Overflow after repair                      0             0
+Extracted WNS, SS / FF (ps)                +5.3          +14.7 / +146.3
 Extracted hold, SS / FF (ps)               +18.8 / +4.2  +18.9 / +5.3
-Router markers                             0           0
-=========================================  ==========  ==========
+Router markers                             0             0
+=========================================  ============  ==============
 
 The drop was not measured on r17 or r19, since neither routed.
 
