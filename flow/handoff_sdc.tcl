@@ -9,6 +9,6 @@ read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 write_sdc -no_timestamp -digits 3 $::env(FLOW_OUT)
 puts "handoff: [file tail $::env(FLOW_OUT)] written, ports referenced to [get_full_name [lindex $outside end]]"
