@@ -1,97 +1,104 @@
 Hoolock-FME integration notes
 =============================
 
-Hoolock-FME reaches the encoder top as one flat hard macro of 253.26 x
-160.11 um in ASAP7, with one clock (``core_clk``, 1.485 GHz, 673.4 ps) and
+Hoolock-FME reaches the encoder top as one flat hard macro of 251.80 x
+158.49 um in ASAP7, with one clock (``core_clk``, 1.485 GHz, 673.4 ps) and
 twelve SRAMs inside. It takes window fill and current MB from the west,
 commands from the south, and sends results to mode decision on the east.
 These notes give what the top must provide and what it gets. The port
 behaviour is in the interface specification and the arithmetic in the
 specification.
 
-Unless a line says otherwise, every figure comes from run r18 (RTL of commit
-6285b97, flow of commit fba630c). Timing, power and drop come from the
-sign-off run on r18 (the run record "Sign-off on r18, the first whole run").
-Pins and straps were read from r18's routed DEF and the scan chains from
-its routed netlist. The clock table ("r18 session") comes from r18's routed
-database, timed again with the flow's own extraction and clock report, one
-corner at a time. r18 is not signed off: its static drop is over
-the limit (see Power).
+Unless a line says otherwise, every figure comes from run r22 (RTL of commit
+bb600ad, flow of commit c17ca96). Timing, power and drop come from the
+sign-off run on r22 (commit e6a4dbe), which passed with 28 groups passed
+and 6 not applicable. The project's own checks that follow it (scan shift,
+X after reset, equivalence of the routed netlist with the RTL, floorplan)
+pass too. Pins and straps were read from r22's routed DEF and the scan
+chains from the scan check on its routed netlist. The clock table comes
+from the flow's clock report (``flow/clock_report.tcl``) on r22's routed
+database with the flow's extraction, one corner at a time.
 
 Outline and pins
 ----------------
 
-The die is 253.26 x 160.11 um, and the core 248.94 x 155.79 um inside a
-2.16 um margin. Pins sit on the die edge, on M4 on the west and east edges
-and on M5 on the south and north edges, each 0.084 x 0.024 um. Positions
-below run along the edge from the die's southwest corner (y on the west and
-east edges, x on the south and north edges).
+The die is 251.80 x 158.49 um (39,908 um2), and the core 249.64 x 156.33 um
+inside a 1.08 um margin. Pins sit on the die edge, on M4 on the west and
+east edges and on M5 on the south and north edges, each 0.084 x 0.024 um.
+Positions below run along the edge from the die's southwest corner (y on
+the west and east edges, x on the south and north edges).
 
 ===============  =====  =====  ======  ======================  ====================================
 interface        pins   edge   layer   span along edge (um)    neighbour
 ===============  =====  =====  ======  ======================  ====================================
-``clk``          1      south  M5      10.140                  chip clock spine
-``rst_n``        1      south  M5      10.044                  reset source
-``win_``         132    west   M4      26.652 to 141.084       frame-store DMA
-``mb_``          68     west   M4      132.060 to 142.332      frame-store DMA
-``cmd_``         66     south  M5      212.796 to 219.036      encoder control
-``res_``         67     east   M4      27.804 to 41.916        mode decision
-``scan_in/out``  32     north  M5      9.420 to 243.804        tester
-``scan_en``      1      north  M5      152.412                 tester
-``test_mode``    1      north  M5      12.252                  tester
+``clk``          1      south  M5      8.892                   chip clock spine
+``rst_n``        1      south  M5      8.988                   reset source
+``win_``         132    west   M4      29.820 to 138.300       frame-store DMA
+``mb_``          68     west   M4      138.396 to 144.828      frame-store DMA
+``cmd_``         66     south  M5      212.412 to 218.652      encoder control
+``res_``         67     east   M4      26.748 to 41.340        mode decision
+``scan_in/out``  32     north  M5      8.364 to 243.420        tester
+``scan_en``      1      north  M5      145.980                 tester
+``test_mode``    1      north  M5      11.100                  tester
 ===============  =====  =====  ======  ======================  ====================================
 
-- The clock and the reset enter at the southwest corner, 10 um from the west
+- The clock and the reset enter at the southwest corner, 9 um from the west
   edge, so the spine should end there.
 - Bits are not in index order along an edge. The window-fill pins come in
-  clusters from 26.7 um upwards, and 85 of them share 110.7 to 142.3 um with
-  the 68 current-MB pins. The LEF abstract gives every pin's position.
-- The result pins take only 14 um of the east edge, just above the
+  clusters from 29.8 um to 138.3 um, and the 68 current-MB pins follow
+  directly above them, up to 144.8 um. The LEF abstract gives every pin's
+  position.
+- The result pins take only 15 um of the east edge, just above the
   result-queue SRAM in the southeast corner, so mode decision should sit
   against the lower east edge.
-- Signals use M2 to M7 inside the macro. M8 and M9 carry the supply mesh,
-  whose straps are the supply pins, so the top must not route signals over
-  the macro on M8 or M9.
+- Signals use M2 to M7 inside the macro, and M8 and M9 carry the supply
+  mesh, whose straps are the supply pins. The LEF abstract blocks M1 to M9
+  over the whole die except around the pins, so the top routes no signal
+  over the macro.
 
 Clock
 -----
 
 One tree serves ``core_clk`` in both modes. A trunk runs from the southwest
-pin toward the centre of the lane array, and the SRAM clock pins hang on the
-register tree. The limits are an insertion delay of 380 ps and a skew of
-60 ps at every corner.
+pin toward the centre of the lane array. Each SRAM's clock passes a clock
+gate in its wrapper, and the tree drives the twelve SRAM clock pins as
+sinks along with the registers. The limits are an insertion delay of 380 ps
+and a skew of 60 ps at every corner, over all 29,785 sinks (29,773
+registers and the 12 SRAM clock pins).
 
 Each sink's arrival below is the midpoint of its early and late arrival,
 with the derates of the functional constraints and ``clk`` driven by a
-``BUFx4_ASAP7_75t_L``. The flow's clock report judges the 29,609 registers
-alone: insertion is the latest register and skew the spread between the
-earliest and the latest. The columns to the right add the 12 SRAM clock
-pins, so that mode decision can be balanced against every sink. The
-northeast column is the mean over the 307 registers within 20 um of the
-northeast die corner, the far end from the clock pin.
+``BUFx4_ASAP7_75t_L``. Insertion is the latest sink and skew the spread
+between the earliest and the latest. The northeast columns cover the 367
+registers within 20 um of the northeast die corner in x and in y, the far
+end from the clock pin. They come from a timing session on r22's routed
+database with the functional constraints and the flow's extraction, one
+corner a session.
 
-=======  =========  =======  =======  ===============  ================  ==========  =========
-corner   insertion  mean     skew     SRAM clock pins  all 29,621 sinks  span, all   northeast
-         (regs)     (regs)   (regs)                                      sinks       mean
-=======  =========  =======  =======  ===============  ================  ==========  =========
-SS       281.1      272.9    25.2     292.7 to 300.8   255.9 to 300.8    44.9        273.9
-TT       218.9      210.6    20.5     224.1 to 233.1   198.4 to 233.1    34.6        211.2
-FF       185.5      176.7    18.3     186.0 to 195.9   167.2 to 195.9    28.7        177.0
-=======  =========  =======  =======  ===============  ================  ==========  =========
+=======  =========  =====  =====  ===============  ===============  =========  =========
+corner   insertion  mean   skew   registers        SRAM clock pins  northeast  northeast
+                                                                    mean       latest
+=======  =========  =====  =====  ===============  ===============  =========  =========
+SS       273.7      263.1  24.0   249.7 to 273.7   252.9 to 264.7   260.9      267.9
+TT       213.9      204.5  20.5   193.5 to 213.9   195.8 to 206.9   203.6      209.2
+FF       182.5      172.7  19.7   162.8 to 182.5   164.4 to 175.0   172.5      178.3
+=======  =========  =====  =====  ===============  ===============  =========  =========
 
-All figures are in ps, from the r18 session on extracted wires. The latest
-sink at every corner is an SRAM clock pin (``u_win_bank_1_1`` at SS), so
-over all sinks the insertion is 300.8 ps and the span 44.9 ps at SS, both
-inside the limits. The table replaces the figures of 290.9 ps insertion and
-27.7 ps skew at SS quoted earlier for r18, which came from the clock report
-of an earlier layout.
+All figures are in ps, on extracted wires. The latest sink at every corner
+is a register, and the SRAM clock pins fall inside the registers' range, so
+the insertion is 273.7 ps and the skew 24.0 ps at SS, both inside the
+limits. The far corner is not late, since its registers arrive 0.2 to
+2.2 ps before the mean. Between the earliest early and the latest late
+arrival the report gives 64.2 / 51.4 / 45.7 ps at SS / TT / FF.
 
-The sign-off run's own timing of r18 puts the mean register arrival at
-275.1, 212.8 and 178.9 ps (SS, TT, FF), 2.2 ps later than the table at each
-corner. Its port registers lie within 8.7 ps of that mean at every corner
-(7.1 ps at SS). The port budgets count from this mean, so mode decision's
-registers should see the same arrival from the spine as the macro's mean
-register, and any difference comes out of the result budget.
+The sign-off run's own timing of r22 puts the mean register arrival at
+271.0, 211.1 and 178.5 ps (SS, TT, FF), 7.9, 6.6 and 5.8 ps later than the
+table's mean. Its extraction includes coupling capacitance, and the flow's
+extraction for the clock report does not. Its port registers lie within
+8.0 ps of that mean at every corner. The port budgets count from this mean,
+so mode decision's registers should see the same arrival from the spine as
+the macro's mean register, and any difference comes out of the result
+budget.
 
 Port budgets
 ------------
@@ -104,53 +111,58 @@ data changing as early as the mean clock arrival, so the top only has to
 keep its own launch from changing earlier than that. Setup is taken with
 20 ps of uncertainty and hold with 8 ps.
 
-The slack is the worst the block leaves inside at its ports on r18, over
-the functional mode, setup at SS and hold at FF.
+The slack is the worst the block leaves inside at its ports in the sign-off
+run on r22, over the functional mode, setup at SS and hold at FF. It was
+read from the run's per-endpoint slacks, over the endpoints whose worst
+path starts or ends at a port of the interface.
 
 ================  ==============  ==============  ==============  ==============  ==============
 interface         outside (ps)    setup in        setup out       hold in         hold out
 ================  ==============  ==============  ==============  ==============  ==============
-``win_``          370             +15.3           +101.0          +14.7           +72.5
-``mb_``           300             +46.0           +185.9          +20.9           +62.5
-``cmd_``          270             +100.3          +205.6          +14.8           +63.9
-``res_``          240             +130.0          +240.6          +15.9           +55.4
-``scan_in/out``   202             +201.3          +280.4          +16.6           +39.7
+``win_``          370             +29.8           +101.5          +8.1            +66.5
+``mb_``           300             +89.3           +180.4          +10.6           +61.8
+``cmd_``          270             +84.6           +203.9          +25.2           +59.3
+``res_``          240             +109.0          +241.7          +35.9           +49.0
+``scan_in/out``   202             +227.7          +254.6          +15.2           +42.2
 ================  ==============  ==============  ==============  ==============  ==============
 
-- The worst input path of the whole block is a window-fill one
-  (``win_tdata[5]`` into the window skid, +15.3 ps at SS). Every input
+- The worst input paths of the whole block are window-fill ones
+  (``win_tdata[115]`` into the window skid, +29.8 ps of setup at SS, and
+  ``win_tdata[69]`` into the skid, +8.1 ps of hold at FF). Every input
   meets a flip-flop at its pin and every output leaves one, so the top can
   count on the whole budget for its own logic and wire.
 - ``rst_n`` is asynchronous. Inside the macro it reaches the synchronizer
-  within one period (+495.0 ps at SS), and its hold is not checked in
+  within one period (+511.2 ps at SS), and its hold is not checked in
   functional operation.
 - ``scan_en`` and ``test_mode`` must be held low in functional operation.
   Their trees are built for a whole period.
 - In scan shift every port, the scan ports and ``rst_n`` included, has 30%
-  of the 10 ns period outside the macro (3.0 ns) in and out. On r18 the
-  worst shift setup at a port is +6.65 ns and the worst hold +14.7 ps
-  (``win_tdata[117]`` at FF). The scan ports alone have +6.73 ns in and
-  +6.81 ns out in setup at SS, and +16.5 and +38.8 ps in hold at FF.
+  of the 10 ns period outside the macro (3.0 ns) in and out. On r22 the
+  worst shift setup at a port is +6.66 ns (``rst_n`` at SS) and the worst
+  hold +7.1 ps (``win_tdata[69]`` at FF). The scan ports alone have
+  +6.75 ns in and +6.78 ns out in setup at SS, and +14.2 and +42.2 ps in
+  hold at FF.
 
 Power
 -----
 
-The supply pins are the straps of the M8 and M9 mesh. Every strap is 1.6 um
-wide on a pitch of 21.6 um for each net, and VDD and VSS alternate 10.8 um
-apart. The M9 straps run the full core height (y = 2.151 to 157.959 um), and
-the M8 straps the full core width (x = 2.16 to 251.10 um).
+The supply pins are the straps of the M8 and M9 mesh, every strap 1.6 um
+wide. The M8 straps run the full core width (x = 1.08 to 250.72 um) on a
+pitch of 21.6 um for each net, VDD and VSS alternating 10.8 um apart. The
+M9 straps run the full core height (y = 1.07 to 157.42 um for VDD and to
+158.08 um for VSS) in VDD and VSS pairs 3.2 um apart. A pair runs along the
+middle of each SRAM column and over the result queue, and the logic between
+takes pairs on the 21.6 um mesh pitch, kept clear of those. Neighbouring
+pairs therefore lie 11.6 to 24.3 um apart.
 
 =====  =====  ==========  ======  ====================================
 net    layer  direction   straps  strap centres (um)
 =====  =====  ==========  ======  ====================================
-VDD    M9     vertical    11      x = 17.96 to 233.96
-VSS    M9     vertical    12      x = 7.16 to 244.76
-VDD    M8     horizontal  7       y = 17.96 to 147.56
-VSS    M8     horizontal  7       y = 7.16 to 136.76
+VDD    M9     vertical    13      x = 7.84 to 240.76
+VSS    M9     vertical    13      x = 11.04 to 243.96
+VDD    M8     horizontal  7       y = 16.88 to 146.48
+VSS    M8     horizontal  8       y = 6.08 to 157.28
 =====  =====  ==========  ======  ====================================
-
-No VDD strap on M9 lies east of 234.76 um, over the result-queue SRAM in the
-southeast corner, which is where the VDD drop peaks.
 
 The workload run (``workload``, functional mode, TT, 15.0 us of traffic)
 gives the following, as the sign-off run's power figures report it.
@@ -158,26 +170,27 @@ gives the following, as the sign-off run's power figures report it.
 ===============  ==========
 group            power (mW)
 ===============  ==========
-clock            11.8
-sequential       23.3
-combinational    11.7
-macros           69.6
-total            116.4
+clock            11.9
+sequential       23.2
+combinational    11.8
+macros           34.6
+total            81.4
 ===============  ==========
 
-Leakage is 1.9 mW of the total. The SRAMs have placeholder views with
+Leakage is 2.0 mW of the total. The SRAMs have placeholder views with
 typical data only, so the macro figure is an estimate. The power run's
-instance table gives the twelve SRAMs 49.6 mW from their views, and the
+instance table gives the twelve SRAMs 14.6 mW from their views, and the
 macro group is 20.0 mW above that, which equals the specification's
-estimates (2 mW for each 256 x 64 and 1 mW for each smaller memory).
+estimates (2 mW for each 256 x 64 and 1 mW for each smaller memory). The
+activity comes from a run without cell delays, so glitch power is left out.
 
-The static drop is limited to 3% on each rail at the 0.7 V supply. On r18 it
-is 3.03% on VDD (21.2 mV, at ``u_res_ram``) and 3.14% on VSS (22.0 mV, at
-``u_cur_bank_0``), so the limit is not yet met. The analysis holds the M9
-straps at ideal supplies, so the drop of the chip grid down to those straps
-adds to it. The 3% has to be shared between the top and the block, and no
-split is set yet. Until the block's drop comes down, any share for the top
-takes it further over.
+The static drop is limited to 3% on each rail at the 0.7 V supply. On r22 it
+is 1.55% on VDD (10.9 mV, at a clock leaf buffer at x = 98.2, y = 37.0 um,
+in the widest gap between M9 pairs) and 1.31% on VSS (9.2 mV, at a window
+bank's capture flip-flop at x = 33.3, y = 85.3 um). The analysis holds the
+13 M9 straps of each net at ideal supplies, so the drop of the chip grid
+down to those straps adds to the block's. Of the 3% the block leaves the top
+1.45% on VDD (10.1 mV) and 1.69% on VSS (11.8 mV).
 
 Reset, scan and test
 --------------------
@@ -211,34 +224,36 @@ reference field again, since an MB waits for its weights.
 
 The test is full scan with 16 chains, stitched by location from west to
 east, each chain from ``scan_in[i]`` to ``scan_out[i]`` on the north edge.
-Chains hold 1,850 or 1,851 flip-flops, 29,609 in all. A chain with parity 1
-passes an odd number of inversions, so its ``scan_out`` gives the
-complement of the bits shifted in.
+Chains hold 1,860 or 1,861 flip-flops, 29,773 in all, which is every
+register. A chain
+with parity 1 passes an odd number of inversions, so its ``scan_out`` gives
+the complement of the bits shifted in.
 
 =====  ==========  ======  ==================  ===================
 chain  flip-flops  parity  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ==========  ======  ==================  ===================
-0      1,851       1       9.420               10.428
-1      1,850       0       25.020              25.980
-2      1,851       1       40.572              41.580
-3      1,850       0       56.124              57.132
-4      1,851       1       71.676              72.684
-5      1,850       0       87.228              88.236
-6      1,851       1       102.780             103.788
-7      1,851       1       118.332             119.340
-8      1,850       0       133.932             134.892
-9      1,851       1       149.484             150.492
-10     1,850       0       165.036             166.044
-11     1,851       1       180.588             181.596
-12     1,850       0       196.140             197.148
-13     1,851       1       211.692             212.700
-14     1,850       0       227.244             228.252
-15     1,851       1       242.844             243.804
+0      1,861       1       8.364               9.372
+1      1,861       1       23.964              24.972
+2      1,860       0       39.564              40.572
+3      1,861       1       55.212              56.172
+4      1,861       1       70.812              71.772
+5      1,861       1       86.412              87.372
+6      1,861       1       102.012             103.020
+7      1,861       1       117.612             118.620
+8      1,860       0       133.212             134.220
+9      1,861       1       148.812             149.820
+10     1,861       1       164.412             165.420
+11     1,861       1       180.012             181.020
+12     1,861       1       195.612             196.620
+13     1,860       0       211.212             212.220
+14     1,861       1       226.812             227.820
+15     1,861       1       242.412             243.420
 =====  ==========  ======  ==================  ===================
 
-The chains were traced from r18's routed netlist by the project's chain
-tracer, the same step as the scan-shift check. The shift runs at 100 MHz,
-so one load of 1,851 cycles takes 18.5 us.
+The chains were traced from r22's routed netlist by the project's chain
+tracer, and the scan check after the sign-off run shifted every chain in
+the simulator and passed. The shift runs at 100 MHz, so one load of 1,861
+cycles takes 18.6 us.
 
 - ``scan_en`` high shifts the chains and also holds every clock gate open,
   so every register shifts.
@@ -270,41 +285,57 @@ one MB, a field's first and last statistics beats are at least 64 cycles
 apart, and channels 12 to 15 are not used.
 
 With 4 lanes an MB takes 14 waves of 64 cycles, 896 cycles, as the
-testbench's ``workload`` run measured on r18's RTL in the sign-off run. At
+testbench's ``workload`` run measured in the sign-off run on r22. At
 1.485 GHz that is 1.66 million MBs a second. A 1080i60 channel needs
-244,800, so the macro carries six channels. Twelve channels need the
-planned 8 lanes.
+244,800, so the macro carries six channels. Twelve channels need 8 lanes.
 
-The specification's Interpolation section is being changed so that the
-backward part of a symmetric candidate follows the standard's process at
-every fractional position. With that change the engine's predictions follow
-the standard's luma interpolation (GB/T 20090.16, AVS+, clause on luma
-sample interpolation), so mode decision can reuse the winners' vectors
-directly, and we know of no other deviation. Note that r18 predates the
-change. Its RTL rounds the backward part of a symmetric candidate once after
-both directions, which can differ from the standard by one step at quarter
-positions. In r18 a symmetric winner's cost, and in rare cases the choice
-between two close candidates, can therefore differ from what the standard's
-prediction gives.
+Since commit 36f759c path B follows the standard's process at the four
+diagonal quarter positions too, so the engine's predictions follow the
+standard's luma interpolation (GB/T 20090.16, AVS+, clause on luma sample
+interpolation) at every position a candidate reaches. Mode decision can
+reuse the winners' vectors directly, and we know of no deviation. r22's RTL
+contains the change, and the testbench's fractions case (a step of
+``reset_points``) passes in the sign-off run on r22.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the hand-off views from one routed database: the
 GDS, the LEF abstract, a Liberty timing view and the SPEF of each corner
-(slow, typical and fast), the final netlist and the SDC of each mode. Each
-corner's views are written in a session of its own, since a session with
-several corners loaded gives the fast view the slow clock-to-output. The
-timing views come from a copy of the functional SDC without the clock
-port's driving cell, which would otherwise be counted into every arc. The
-views of today are those of r18, which is not signed off.
+(slow, typical and fast), the final netlist, and the SDC of each mode
+(``hoolock_fme_func.sdc`` and ``hoolock_fme_shift.sdc``). Each corner's
+views are written in a session of its own, since a session with several
+corners loaded gives the fast view the slow clock-to-output. The timing
+views come from a copy of the functional SDC without the clock port's
+driving cell, which would otherwise be counted into every arc. The SDCs
+are written back by the timer with every port delay resolved to its
+reference register, so they source no helper file.
+
+The views of today were built from r22. ``make handoff`` checks them
+against the layout with ``scripts/check_views.py``, and on r22 all agree:
+the LEF's size, supply straps and 369 signal pins against the DEF, its
+blockage open only around the pins, and the Liberty pins and arcs against
+the netlist at each corner. The clock insertion in the Liberty is 257.9 /
+205.1 / 177.3 ps against 273.7 / 213.9 / 182.5 ps of the clock report at
+SS / TT / FF, within the check's 10%.
+
+Both SDCs reference every port delay to the register clock pin
+``g_win_stream[0].u_win_stream.g_fill[0].g_word[2].columns[0]$_DFF_P_/CLK``,
+which the sign-off run times 3.6 / 2.8 / 2.4 ps before its mean register
+arrival at SS / TT / FF. Timed against these files, the input hold and output setup
+slacks are smaller than in the port table by that much.
 
 What these figures leave out
 ----------------------------
 
 - The block's timing uses the sign-off extraction or the flow's, never the
-  top's wires. The SRAM paths rest on typical-only views with a 10% derate.
-- The chip grid's drop and the top's clock tree were not analysed, and the
-  r18 session extracted no coupling capacitance.
-- No capture mode of the scan test was timed.
+  top's wires. The SRAM paths rest on typical-only views with a 10% derate,
+  and the SRAM power on the views and the specification's estimates.
+- The chip grid's drop and the top's clock tree were not analysed. The
+  clock report's extraction holds no coupling capacitance (its logs count
+  none), while the sign-off extraction and the hand-off SPEF include it.
+  The northeast column comes from a session with the same extraction.
+- No capture mode of the scan test was timed, and the equivalence check
+  compares the routed netlist with the RTL only with ``scan_en`` and
+  ``test_mode`` low.
 - The hand-off views have not been read back into a top-level timing run.

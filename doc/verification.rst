@@ -96,12 +96,21 @@ Known weaknesses
 ----------------
 
 The mutation check (30 mutants over all modules and 20 in control logic)
-caught 45 of 50 in the last whole sign-off run, before the testbench
-checked the readies after reset. The testbench now catches one of the five
-survivors. The other four are equivalent mutants, which no input sequence
-can show at the ports:
+caught 45 of 50 in the sign-off run on r22 (27 of 30 and 18 of 20, one
+more set aside by the sign-off command). Four of the five survivors are
+equivalent mutants, which no input sequence can show at the ports, and one
+is a miss of the tests:
 
-- A wrong reset value of the window loader's low-half flag holds
+- A bit of an intermediate sum in path B's horizontal filter stuck at 1
+  (bit 3 of the rounding constant plus three of the five tap terms, output
+  3 of lane 2). It adds 8 to the sum when that bit is 0, which changes the
+  output only when the final sum lies within 8 below a rounding step. The
+  ``symmetric`` and ``fractions`` cases put the sums one grain below a
+  step, but not in that lane and output with that bit clear, so no run
+  shows it. It is not equivalent, and the test that kills it (such a sum in
+  every lane and output of path B) is not written yet.
+- No longer a survivor: a wrong reset value of the window loader's
+  low-half flag holds
   ``win_tready`` low at the seventh edge after reset when the first beats
   come back to back. The testbench fails a run in which ``win_tready``
   falls after reset before two window sets are accepted, or ``cmd_ready``
