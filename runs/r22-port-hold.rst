@@ -1,7 +1,7 @@
 r22: a hold margin of its own for the data inputs
 =================================================
 
-r22 is the flow of the commit that adds this record, on the RTL of commit bb600ad. It clears the one miss of r21, hold in the
+r22 is the flow of commit c17ca96 on the RTL of commit bb600ad. It clears the one miss of r21, hold in the
 shift mode at FF from ``win_tdata[13]`` into the window skid (-1.8 ps in sign-off).
 
 Cause
@@ -67,3 +67,16 @@ clock skew, SS / TT / FF            22.2 / 19.7 / 19.1       24.0 / 20.5 / 19.7
 
 The last hold pass inserted 3,119 buffers against 3,059 on r21, so the margin costs about 60 buffers. The hold repair's report in the global-route log counts the inputs' slack with the
 margin, so it reads 8 ps lower there than in the routed timing.
+
+Clean sign-off run
+------------------
+
+``make signoff`` from a clean checkout of commit e6a4dbe rebuilt r22d byte for byte (the same routed DEF
+and netlist) and gave::
+
+    SIGNOFF PASS hoolock_fme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with setup +17.6 ps, hold +4.2 ps, static drop 1.55% on VDD and 1.31% on VSS, and 81.4 mW on the workload
+run. The project's checks that follow it passed: SCAN PASS on all 16 chains, X CHECK PASS, the equivalence
+of the routed netlist with the RTL (exit 0, 103 s) and the floorplan check (0 failed). The whole make took
+105 minutes, about 90 of them in the sign-off command at ``-j 4`` with other work on the machine. ``runs/signoff.csv`` holds its figures.

@@ -25,4 +25,4 @@ r21-closure,dfbea04,route,13.3,0.0,5.3,0,0,39027,106185
 r22a-shift-stage,bb600ad,route,-0.7,-0.7,3.7,0,0,39027,106185
 r22b-shift-stage-ff,bb600ad,route,-2.5,-3.2,4.1,0,0,39027,106185
 r22c-port-margin-20,bb600ad,route,5.9,0.0,5.6,0,0,39027,106185
-r22d-port-margin-8,bb600ad,route,13.2,0.0,4.5,0,0,39027,106185
+r22d-port-margin-8,c17ca96,route,13.2,0.0,4.5,0,0,39027,106185
