@@ -80,3 +80,11 @@ with setup +17.6 ps, hold +4.2 ps, static drop 1.55% on VDD and 1.31% on VSS, an
 run. The project's checks that follow it passed: SCAN PASS on all 16 chains, X CHECK PASS, the equivalence
 of the routed netlist with the RTL (exit 0, 103 s) and the floorplan check (0 failed). The whole make took
 105 minutes, about 90 of them in the sign-off command at ``-j 4`` with other work on the machine. ``runs/signoff.csv`` holds its figures.
+
+The release run on the same build (``signoff run signoff/hoolock_fme.toml --release -j 4``, 92 minutes)
+gave::
+
+    SIGNOFF PASS hoolock_fme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on that checkout then wrote the views and ended with
+``check_views: all views agree with the layout``.
