@@ -264,7 +264,7 @@ cases through the requirements and the changed specification.
        comment in path B are corrected.
      - the ``fractions`` step of run ``reset_points``
 
-The reviewer also simulated path B alone against the model over 40,650
+The review also simulated path B alone against the model over 40,650
 vectors at all 25 offsets, with sample patterns of 0 and 255 that reach the
 end of every stated range, and found no difference. The stated widths hold:
 one-way sums within 16 bits after the lift, v within -2,611,200 to
