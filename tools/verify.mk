@@ -34,7 +34,7 @@ scan-check:
 	$(SIM) -nospecify --top scan_shift_tb tb/scan_shift_tb.sv $(SCAN_DIR)/netlist.v $(SCAN_DIR)/cells.v $(TB_MODELS) \
 		+vectors=$(SCAN_DIR)/vectors.hex +cycles=$$(sed -n 's|^// cycles ||p' $(SCAN_DIR)/vectors.hex) \
 		> $(SCAN_DIR)/sim.log 2>&1; status=$$?; \
-		grep -h "^chain\|SCAN\|rror" $(SCAN_DIR)/sim.log; \
+		grep -h "^chain\|SCAN\|rror" $(SCAN_DIR)/sim.log; echo "simulator exit $$status"; \
 		test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)/sim.log
 
 # X AFTER RESET
@@ -47,7 +47,7 @@ x-check:
 	rm -rf $(X_DIR)
 	mkdir -p $(X_DIR)
 	$(SIM) --top x_check_tb $(RTL_SOURCES) $(TB_MODELS) tb/x_check_tb.sv > $(X_DIR)/sim.log 2>&1; status=$$?; \
-		grep -h "^cycle\|CHECK\|beats\|rror" $(X_DIR)/sim.log; \
+		grep -h "^cycle\|CHECK\|beats\|rror" $(X_DIR)/sim.log; echo "simulator exit $$status"; \
 		test $$status -eq 0 && grep -q "^X CHECK PASS" $(X_DIR)/sim.log
 
 x-check-netlist:
@@ -57,7 +57,7 @@ x-check-netlist:
 	$(call cell_models,$(X_DIR)_netlist/cells.v)
 	$(SIM) -nospecify --top x_check_tb $(X_DIR)_netlist/netlist.v $(X_DIR)_netlist/cells.v $(TB_MODELS) tb/x_check_tb.sv \
 		> $(X_DIR)_netlist/sim.log 2>&1; status=$$?; \
-		grep -h "^cycle\|CHECK\|beats\|rror" $(X_DIR)_netlist/sim.log; \
+		grep -h "^cycle\|CHECK\|beats\|rror" $(X_DIR)_netlist/sim.log; echo "simulator exit $$status"; \
 		test $$status -eq 0 && grep -q "^X CHECK PASS" $(X_DIR)_netlist/sim.log
 
 # VERILATOR
@@ -71,7 +71,7 @@ x-check-verilator:
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module x_check_tb -Mdir $(X_DIR)_verilator/obj $(RTL_SOURCES) $(TB_MODELS) \
 		tb/x_check_tb.sv > $(X_DIR)_verilator/build.log 2>&1
 	$(X_DIR)_verilator/obj/Vx_check_tb > $(X_DIR)_verilator/sim.log 2>&1; status=$$?; \
-		grep -h "CHECK\|beats\|rror" $(X_DIR)_verilator/sim.log; \
+		grep -h "CHECK\|beats\|rror" $(X_DIR)_verilator/sim.log; echo "simulator exit $$status"; \
 		test $$status -eq 0 && grep -q "^X CHECK PASS" $(X_DIR)_verilator/sim.log
 
 # The kit's flops are UDP tables, which Verilator runs as blocking code, so that a chain shifts through several
@@ -87,7 +87,7 @@ scan-check-verilator:
 		$(SCAN_DIR)_verilator/netlist.v $(SCAN_DIR)_verilator/cells.v $(TB_MODELS) > $(SCAN_DIR)_verilator/build.log 2>&1
 	$(SCAN_DIR)_verilator/obj/Vscan_shift_tb +vectors=$(SCAN_DIR)_verilator/vectors.hex \
 		+cycles=$$(sed -n 's|^// cycles ||p' $(SCAN_DIR)_verilator/vectors.hex) > $(SCAN_DIR)_verilator/sim.log 2>&1; \
-		status=$$?; grep -h "^chain\|SCAN\|rror" $(SCAN_DIR)_verilator/sim.log; \
+		status=$$?; grep -h "^chain\|SCAN\|rror" $(SCAN_DIR)_verilator/sim.log; echo "simulator exit $$status"; \
 		test $$status -eq 0 && grep -q "^SCAN PASS" $(SCAN_DIR)_verilator/sim.log
 
 # EQUIVALENCE
