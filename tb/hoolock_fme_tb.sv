@@ -196,10 +196,11 @@ module hoolock_fme_tb;
   endfunction
 
   // FAILURE
+  // A failing run stops with $fatal after its line, so that the simulator's exit status shows the failure too.
   task automatic fail(input string reason);
     if (!failed) $display("BENCH FAIL %s: %s (cycle %0d)", test_name, reason, cycle);
     failed = 1'b1;
-    $finish;
+    $fatal(1);
   endtask
 
   // WORD DECODE

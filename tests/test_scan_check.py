@@ -54,6 +54,7 @@ def test_flop_out_of_shift_fails():
     # The chain traces whole, so only the shift can find this flop.
     result = scan_check(bad_netlist("scan_enable", 9, "SE", "1'b0"), "scan_enable")
     assert result.returncode != 0
+    assert re.search(r"^simulator exit [1-9]", result.stdout, re.M), result.stdout
     assert "chain 9: broken" not in result.stdout
     assert re.search(r"^chain 9: \d+ bits compared, FAIL", result.stdout, re.M)
     assert not re.search(r"^chain (?!9:).*FAIL", result.stdout, re.M)

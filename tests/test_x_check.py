@@ -29,4 +29,5 @@ def test_ready_without_reset_fails():
     command = ["make", "-f", "tools/verify.mk", "x-check", f"FILE_LIST={file_list}", f"X_DIR={WORK / 'sim'}"]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
     assert result.returncode != 0
+    assert re.search(r"^simulator exit [1-9]", result.stdout, re.M), result.stdout
     assert re.search(r"^cycle \d+: .*(win_tready|mb_tready|cmd_ready) x", result.stdout, re.M), result.stdout
