@@ -143,10 +143,33 @@ model-test:
 bench:
 	signoff run signoff/hoolock_fme.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
+# PATH B ROUNDING PROOF
+# Bit 3 of the first partial sum of path B's horizontal filter stuck at 1 changes no rounded output, since every
+# path-B sum is a multiple of 16. The proof builds that mutant from the RTL, proves it equal for every 5 x 5 patch
+# and offset, and must fail once the harness drops the diagonal rule, which is what keeps the sums on that grain.
+PROOF_DIR ?= build/proof
+.PHONY: proof-path-b
+proof-path-b:
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)
+	sed -e 's/^module hoolock_interp_filter /module hoolock_interp_filter_stuck /' \
+		-e "s/assign sum = SUM_WIDTH'(ROUND) + centre_high + centre_low + near_high +/assign sum = ((SUM_WIDTH'(ROUND) + centre_high + centre_low + near_high) | SUM_WIDTH'(8)) +/" \
+		rtl/hoolock_interp_filter.sv > $(PROOF_DIR)/filter_stuck.sv
+	grep -q "| SUM_WIDTH'(8)" $(PROOF_DIR)/filter_stuck.sv
+	sed 's/assign diagonal = offset_x\[0\] & offset_y\[0\];/assign diagonal = 1'"'"'b0;/' tests/proofs/path_b_round.sv > $(PROOF_DIR)/no_diagonal.sv
+	! cmp -s tests/proofs/path_b_round.sv $(PROOF_DIR)/no_diagonal.sv
+	for harness in tests/proofs/path_b_round.sv $(PROOF_DIR)/no_diagonal.sv; do name=$$(basename $$harness .sv); \
+		yosys -q -l $(PROOF_DIR)/$$name.log -p "read_slang rtl/hoolock_interp_filter.sv $(PROOF_DIR)/filter_stuck.sv $$harness --top path_b_round; \
+		hierarchy -top path_b_round; proc; flatten; opt; sat -prove same 1 -prove low_clear 1 -verify -show-inputs" \
+		> /dev/null 2>&1; echo "$$name exit $$?"; done
+	grep -q "SUCCESS" $(PROOF_DIR)/path_b_round.log
+	grep -q "FAIL" $(PROOF_DIR)/no_diagonal.log
+	@echo "proof-path-b: the stuck bit changes no output, and the proof fails without the diagonal rule"
+
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing. The slack gates read the tree's repair and the routed,
 # extracted design; placement gives up some slack to room around the lanes' interpolation cells by design.
-ci: model-test bench route check test-check early
+ci: model-test proof-path-b bench route check test-check early
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v

@@ -9,6 +9,17 @@ their generator. The self-checking testbench (``tb/hoolock_fme_tb.sv``)
 drives the four streams from those files, checks every result word in
 order, and ends each run with BENCH PASS or BENCH FAIL.
 
+A failing run prints its BENCH FAIL line and then stops with ``$fatal``, so
+the simulator exits with a non-zero status. This covers the watchdogs too
+(no result word for 20000 cycles, or the run's cycle limit). We checked it
+on the ``ties`` run with the testbench built in the simulator and in
+Verilator, from copies of the case folders. With one cost bit flipped in the
+second line of ``ties/res.hex`` both printed
+``BENCH FAIL ties: result word 1 differs (cycle 1244)`` and exited with
+status 1. With the last window beat of the case taken out both printed
+``BENCH FAIL ties: cycle limit: 112 of 140 words ...`` and exited with
+status 1. The unchanged case ends with BENCH PASS and status 0.
+
 Case files
 ----------
 
@@ -89,6 +100,25 @@ test in ``tests/``):
   macro orientation, halos and routing layers,
 - slack gates on the repaired tree and the routed design.
 
+The scan and X checks end a failing run with ``$error``, on which the
+simulator and Verilator both exit with status 1. The make targets print
+``simulator exit N`` and fail unless N is 0 and the PASS line was printed,
+and the tests in ``tests/`` that run the simulator on a bad input check for
+a non-zero N. We saw status 1 in these runs:
+
+- ``make -f tools/verify.mk scan-check`` on a copy of the routed netlist
+  with the scan enable of a flop in chain 9 tied low
+  (``SCAN FAIL: 2781 mismatches``),
+- the Verilator build of the scan check on the routed netlist, given a
+  vector file with one expected bit of chain 0 changed
+  (``SCAN FAIL: 1 mismatches``),
+- ``make -f tools/verify.mk x-check`` on the copy of the RTL whose skid
+  buffers lose the reset of ``s_ready``
+  (``X CHECK FAIL: 8 cycles with an unknown control output``),
+- the Verilator build of the X check run with ``+beats=0``
+  (``X CHECK FAIL: a stream took no beat``). Verilator has two states, so
+  it cannot show the unknown outputs themselves.
+
 The block is one flat level, so flat timing is the sign-off command's own
 timing and needs no script of ours.
 
@@ -97,18 +127,34 @@ Known weaknesses
 
 The mutation check (30 mutants over all modules and 20 in control logic)
 caught 45 of 50 in the sign-off run on r22 (27 of 30 and 18 of 20, one
-more set aside by the sign-off command). Four of the five survivors are
-equivalent mutants, which no input sequence can show at the ports, and one
-is a miss of the tests:
+more set aside by the sign-off command). All five survivors are equivalent
+mutants, which no input sequence can show at the ports:
 
 - A bit of an intermediate sum in path B's horizontal filter stuck at 1
   (bit 3 of the rounding constant plus three of the five tap terms, output
-  3 of lane 2). It adds 8 to the sum when that bit is 0, which changes the
-  output only when the final sum lies within 8 below a rounding step. The
-  ``symmetric`` and ``fractions`` cases put the sums one grain below a
-  step, but not in that lane and output with that bit clear, so no run
-  shows it. It is not equivalent, and the test that kills it (such a sum in
-  every lane and output of path B) is not written yet.
+  3 of lane 2). All four terms have bits 3 to 0 clear, so the mutant always
+  adds 8 to the final sum, and it could change the output only where that
+  sum lies within 8 below a rounding step. No sum of path B ever does,
+  because every sum is a multiple of 16. In each pair of tap sets that path
+  B forms, one direction takes taps that are all multiples of 16 (the
+  half-sample taps, or the integer tap of 128), and the lift, the rounding
+  constant and the diagonal centre term are multiples of 16 as well. Quarter
+  taps in both directions, the only pair with a grain of 1, never occur,
+  because odd offsets in both directions make a diagonal position, which
+  takes the half-sample taps. One grain below a step is therefore 16 below
+  it, which is where the ``symmetric`` and ``fractions`` cases already put
+  the sums. ``make proof-path-b`` (in CI) proves this for one output of
+  path B: five vertical filters, the horizontal filter and the centre term
+  of the RTL, for every 5 x 5 patch and every 3-bit offset in x and y. The
+  rounded output of the mutated filter equals the original, and bits 3 to 0
+  of the sum are always zero. The harness (``tests/proofs/path_b_round.sv``)
+  restates path B's choice of taps and its diagonal rule instead of
+  instancing the lane, so it rests on that restatement matching the lane.
+  The same proof finds a counterexample once the harness drops the diagonal
+  rule, and the target fails unless it does. In the simulator, a
+  copy of the RTL with the bit stuck in lane 2 output 3, in lane 0 output 0,
+  and in every lane and output at once passed all twelve runs, while the
+  copy with bit 4 stuck in every lane and output fails ``reset_points``.
 - No longer a survivor: a wrong reset value of the window loader's
   low-half flag holds
   ``win_tready`` low at the seventh edge after reset when the first beats
@@ -153,9 +199,6 @@ Other weaknesses found by reasoning:
   Path B follows the standard's process at all 16 backward fractions since
   commit 36f759c, and the ``fractions`` step of run ``reset_points`` puts
   each of them on or one grain below a rounding step.
-- A failing run prints ``BENCH FAIL`` and ends with ``$finish``, so the
-  simulator exits with status 0. The sign-off command reads the printed
-  line, and any other script that runs the testbench must read it too.
 - The 28-cycle bound of the statistics derivation is checked by an assertion
   inside the RTL. At the ports the ``stats_bound`` run can only check a
   looser bound, since the encoder rules put a field's last statistics beat
