@@ -15,10 +15,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The timer takes the wires from the SPEF read back, so the view is timed on exactly the file handed off.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The view is timed on the sign-off extraction of this corner, which is also the SPEF handed off. The flow's own
+# extraction leaves the via resistance to a guess and couples less, and put the clock 10 ps early at SS.
 set spef $out_dir/hoolock_fme_$corner.spef
-write_spef $spef
+file copy -force $::env(FLOW_SPEF) $spef
 read_spef $spef
 
 # TIMING VIEW
@@ -45,7 +45,8 @@ puts "handoff: $corner leakage [format %.3e $leakage] W"
 
 # ABSTRACT
 # Every layer in use is blocked over the whole die, and each pin shape is then cut out of its own layer with
-# the layer's spacing around it. Without the cut-outs the top's router can't reach a pin under the blockage.
+# the spacing that wide metal needs around it (72 nm on M4 to M7), since the top's router takes the blockage as
+# wide metal. With the minimum spacing it left spacing errors at every pin it reached.
 if {$corner eq $setup_corner} {
     set lef_file $out_dir/hoolock_fme.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
@@ -58,7 +59,7 @@ if {$corner eq $setup_corner} {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set layer [$box getTechLayer]
-                set gap [$layer getSpacing]
+                set gap [$layer getSpacing [$die dx]]
                 dict lappend windows [$layer getName] [odb::newSetFromRect [expr {[$box xMin] - $gap}] \
                     [expr {[$box yMin] - $gap}] [expr {[$box xMax] + $gap}] [expr {[$box yMax] + $gap}]]
             }

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import re
 import sys
 from pathlib import Path
 
-# The Liberty's clock-tree path is the nominal delay to the latest sink on an ideal clock edge, while the clock
-# report takes each sink midway between its derated early and late arrivals behind the SDC's driving cell on clk.
-# On the routed block the two differ by 3 to 6% for these reasons, so they are compared within 10%. That still
-# catches a view timed without wires (over 30% low) or taken from another corner (15% or more).
-INSERTION_TOLERANCE = 0.10
-# The clock report's groups, the one that covers most sinks first
-INSERTION_GROUPS = ("sinks", "all", "registers")
+# The view's clock-tree paths, taken at the slew that the clock driver gives and derated as the constraints
+# derate, match the layout's own sink arrivals within 0.3 ps on r22, which is the table's linear interpolation
+# between slew points. The bound of 2 ps leaves room for that and still fails a view from the flow's extraction
+# (11 ps late at SS) or from another corner (40 ps and more).
+INSERTION_BOUND_PS = 2.0
+# The mean register arrival measured for the views and the one that the sign-off run reports come from the same
+# extraction and constraints, and differ by rounding and the sign-off run's own cell views only.
+MEAN_BOUND_PS = 0.5
 SUPPLY_USES = ("POWER", "GROUND")
 SETUP_TYPES = ("setup_rising", "recovery_rising")
 HOLD_TYPES = ("hold_rising", "removal_rising")
@@ -351,58 +354,105 @@ def compare_liberty(corner, library, ports, clock, report):
     report(library["leakage"] is not None, f"Liberty {corner} leakage: {library['leakage'] or 'none'}")
 
 
-# CLOCK REPORT
+# CLOCK FIGURES
 
-def read_clock_report(path):
-    """{corner: {group: {label: value}}} from lines such as 'ss registers 29609 insertion 290.9 mean 278.7 ...'."""
+def read_clock_figures(path):
+    """{corner: {kind: {label: value}}} from lines such as 'ss view sinks 29785 earliest 223.26 latest 291.03 ...'."""
     found = {}
+    labels = ("sinks", "earliest", "latest", "registers", "mean")
     for number, line in enumerate(read_text(path).splitlines(), 1):
         words = line.split()
         if not words:
             continue
-        pairs = []
-        for label, value in zip(words[1::2], words[2::2]):
-            try:
-                pairs.append((label, float(value)))
-            except ValueError:
-                break
-        if not re.fullmatch(r"[a-z]+", words[0]) or not pairs:
+        try:
+            if len(words) != 15 or words[2:12:2] != list(labels) or words[12] != "slew":
+                raise ValueError
+            figures = dict(zip(labels, (float(value) for value in words[3:13:2])))
+            figures["slew"] = (float(words[13]), float(words[14]))
+        except ValueError:
             raise ViewError(f"{path}:{number}: line not understood: {line.strip()}")
-        group, _ = pairs[0]
-        if group in found.setdefault(words[0], {}):
-            raise ViewError(f"{path}:{number}: a second {words[0]} {group} line")
-        found[words[0]][group] = dict(pairs[1:])
+        corner, kind = words[0], words[1]
+        if kind not in ("driven", "view"):
+            raise ViewError(f"{path}:{number}: unknown kind {kind}")
+        if kind in found.setdefault(corner, {}):
+            raise ViewError(f"{path}:{number}: a second {corner} {kind} line")
+        found[corner][kind] = figures
     return found
 
 
-def clock_insertion(library, clock):
-    """The latest sink's clock-tree delay at the smallest transition of the table, and that transition."""
+def read_derates(path):
+    """The design-wide early and late derates of an SDC."""
+    found = dict(re.findall(r"^set_timing_derate -(early|late) ([0-9.]+)\s*$", read_text(path), re.M))
+    if set(found) != {"early", "late"}:
+        raise ViewError(f"{path}: no design-wide early and late set_timing_derate")
+    return float(found["early"]), float(found["late"])
+
+
+def read_signoff(path, layout_path):
+    """Mean clock arrivals in ps by corner, from a sign-off report of the same layout."""
+    try:
+        report = json.loads(read_text(path))
+        inputs, figures = report["inputs"], report["figures"]
+    except (ValueError, KeyError, TypeError):
+        raise ViewError(f"{path}: not a sign-off report with inputs and figures")
+    digest = hashlib.sha256(Path(layout_path).read_bytes()).hexdigest()
+    if digest not in inputs.values():
+        raise ViewError(f"{path}: the sign-off run read another layout than {layout_path}")
+    arrivals = {}
+    for key, value in figures.items():
+        match = re.fullmatch(r"clock_arrival_core_clk_func_([A-Z]+)_ns", key)
+        if match:
+            arrivals[match.group(1).lower()] = 1000.0 * value
+    return arrivals
+
+
+def interpolate(table, at):
+    indices, values = table
+    if len(indices) != len(values) or len(values) < 2:
+        raise ViewError("clock-tree table has no index to interpolate on")
+    for low in range(len(indices) - 1):
+        if at <= indices[low + 1] or low == len(indices) - 2:
+            share = (at - indices[low]) / (indices[low + 1] - indices[low])
+            return values[low] + share * (values[low + 1] - values[low])
+
+
+def clock_tree_tables(library, clock):
+    """{'max': (indices, values), 'min': ...} of the rising clock-tree paths."""
+    tables = {}
     for _, timing, arc in library["pins"].get(clock, {}).get("arcs", []):
-        if timing != "max_clock_tree_path":
+        match = re.fullmatch(r"(max|min)_clock_tree_path", timing or "")
+        if not match:
             continue
         for table in arc[3]:
-            if table[0] == "cell_rise" and numbers(table[2].get("values")):
-                index = library["templates"].get(table[1], [0.0]) if table[1] != "scalar" else [0.0]
-                return numbers(table[2]["values"])[0], index[0]
-    return None, None
+            if table[0] == "cell_rise":
+                index = library["templates"].get(table[1]) if table[1] != "scalar" else [0.0]
+                tables[match.group(1)] = (index or [], numbers(table[2].get("values")))
+    return tables
 
 
-def compare_insertion(corner, library, groups, clock, report):
-    figure = None
-    for group in INSERTION_GROUPS:
-        if "insertion" in groups.get(group, {}):
-            figure = (group, groups[group]["insertion"])
-            break
-    view, transition = clock_insertion(library, clock)
-    if figure is None or view is None:
-        report(False, f"clock insertion {corner}: Liberty {view if view is not None else 'none'}, clock report "
-               f"{figure[1] if figure else 'none'}")
+def compare_insertion(corner, library, figures, derates, signoff_mean, clock, report):
+    tables = clock_tree_tables(library, clock)
+    view, driven = figures.get("view"), figures.get("driven")
+    if set(tables) != {"max", "min"} or view is None or driven is None:
+        report(False, f"clock insertion {corner}: Liberty tables {' '.join(sorted(tables)) or 'none'}, figures "
+               f"{' '.join(sorted(figures)) or 'none'}")
         return
-    group, measured = figure
-    within = abs(view - measured) <= INSERTION_TOLERANCE * measured
-    report(within, f"clock insertion {corner}: Liberty {view:.1f} ps at {transition:g} ps transition against "
-           f"{measured:.1f} ps of the clock report's {group}, {100 * (view - measured) / measured:+.1f}% "
-           f"(within {100 * INSERTION_TOLERANCE:.0f}%)")
+    slew_min, slew_max = view["slew"]
+    early, late = derates
+    for side, slew, derate, measured in (("max", slew_max, late, view["latest"]),
+                                         ("min", slew_min, early, view["earliest"])):
+        value = derate * interpolate(tables[side], slew)
+        sink = "latest late" if side == "max" else "earliest early"
+        report(abs(value - measured) <= INSERTION_BOUND_PS,
+               f"clock insertion {corner} {side}: Liberty {value:.2f} ps at {slew:.2f} ps slew and derate {derate:g}, "
+               f"against the {sink} sink at {measured:.2f} ps, {value - measured:+.2f} ps (bound {INSERTION_BOUND_PS:g})")
+    if signoff_mean is None:
+        report(False, f"clock arrival {corner}: the sign-off report has no mean arrival for this corner")
+        return
+    report(abs(driven["mean"] - signoff_mean) <= MEAN_BOUND_PS,
+           f"clock arrival {corner}: mean register arrival {driven['mean']:.2f} ps with the clock driver, against "
+           f"{signoff_mean:.2f} ps in sign-off, {driven['mean'] - signoff_mean:+.2f} ps (bound {MEAN_BOUND_PS:g}); "
+           f"the driver adds {driven['mean'] - view['mean']:.2f} ps that the view leaves to the top")
 
 
 def main():
@@ -411,7 +461,9 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
-    parser.add_argument("--clock-report", required=True)
+    parser.add_argument("--clock-figures", required=True, help="sink arrivals measured for the views")
+    parser.add_argument("--sdc", required=True, help="the functional hand-off SDC, for its derates")
+    parser.add_argument("--signoff-report", required=True, help="report.json of the sign-off run of the layout")
     parser.add_argument("--top", default="hoolock_fme")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--blocked", default="", help="layers the LEF must block except at pins, as M1,M2")
@@ -431,17 +483,16 @@ def main():
         blocked = [layer for layer in args.blocked.split(",") if layer]
         compare_lef(lef, layout, args.top, blocked, args.clearance, report)
         ports = read_ports(args.netlist, args.top)
-        clocks = read_clock_report(args.clock_report)
+        clocks = read_clock_figures(args.clock_figures)
+        derates = read_derates(args.sdc)
+        means = read_signoff(args.signoff_report, args.def_file)
         for item in args.lib:
             corner, _, path = item.partition("=")
             if not path:
                 raise ViewError(f"--lib {item}: give CORNER=FILE")
             library = read_liberty(path, args.top)
             compare_liberty(corner, library, ports, args.clock, report)
-            if corner not in clocks:
-                report(False, f"clock insertion {corner}: no {corner} line in {args.clock_report}")
-            else:
-                compare_insertion(corner, library, clocks[corner], args.clock, report)
+            compare_insertion(corner, library, clocks.get(corner, {}), derates, means.get(corner), args.clock, report)
     except ViewError as error:
         report(False, str(error))
     print(f"check_views: {failures} failed" if failures else "check_views: all views agree with the layout")

@@ -1,3 +1,5 @@
+import hashlib
+import json
 import subprocess
 import sys
 from pathlib import Path
@@ -124,6 +126,12 @@ LIBERTY = """library (blk_ss) {
       direction : input;
       clock : true;
       timing() {
+        timing_type : min_clock_tree_path;
+        cell_rise(slew) {
+ values("180,200");
+        }
+      }
+      timing() {
         timing_type : max_clock_tree_path;
         cell_rise(slew) {
  values("200,230");
@@ -174,17 +182,28 @@ LIBERTY = """library (blk_ss) {
 }
 """
 
-CLOCK = "ss registers 100 insertion 205.0 mean 200.0 skew 10.0 within the limits of 380 and 60 ps\n"
+# At 20 ps of slew the view gives 215 ps late and 190 ps early, which the derates make 225.75 and 180.5 ps.
+CLOCK = ("ss driven sinks 112 earliest 190.00 latest 240.00 registers 100 mean 215.40 slew 20.00 20.00\n"
+         "ss view sinks 112 earliest 180.50 latest 225.75 registers 100 mean 205.00 slew 20.00 20.00\n")
+SDC = "set_timing_derate -early 0.950\nset_timing_derate -late 1.050\nset_timing_derate -cell_delay -late 1.1 [get_lib_cells x]\n"
 
 
-def run(tmp_path, lef=LEF, liberty=LIBERTY, clock=CLOCK, netlist=NETLIST):
-    files = {"blk.def": DEF, "blk.lef": lef, "blk_ss.lib": liberty, "clock.txt": clock, "blk.v": netlist}
+def signoff_report(mean_ns=0.2155, layout=DEF):
+    digest = hashlib.sha256(layout.encode()).hexdigest()
+    return json.dumps({"inputs": {"build/flow/final.def": digest},
+                       "figures": {"clock_arrival_core_clk_func_SS_ns": mean_ns, "setup_slack_ns": 0.01}})
+
+
+def run(tmp_path, lef=LEF, liberty=LIBERTY, clock=CLOCK, netlist=NETLIST, sdc=SDC, report=None):
+    files = {"blk.def": DEF, "blk.lef": lef, "blk_ss.lib": liberty, "clock.txt": clock, "blk.v": netlist,
+             "func.sdc": sdc, "report.json": signoff_report() if report is None else report}
     for name, text in files.items():
         if text is not None:
             (tmp_path / name).write_text(text)
     command = [sys.executable, str(SCRIPT), "--def", str(tmp_path / "blk.def"), "--lef", str(tmp_path / "blk.lef"),
                "--netlist", str(tmp_path / "blk.v"), "--lib", f"ss={tmp_path / 'blk_ss.lib'}",
-               "--clock-report", str(tmp_path / "clock.txt"), "--top", "blk", "--blocked", "M1,M4,M5"]
+               "--clock-figures", str(tmp_path / "clock.txt"), "--sdc", str(tmp_path / "func.sdc"),
+               "--signoff-report", str(tmp_path / "report.json"), "--top", "blk", "--blocked", "M1,M4,M5"]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -197,7 +216,9 @@ def changed(text, old, new):
 def test_good_views_pass(tmp_path):
     code, output = run(tmp_path)
     assert code == 0, output
-    assert "clock insertion ss: Liberty 200.0 ps at 0 ps transition against 205.0 ps" in output
+    assert "clock insertion ss max: Liberty 225.75 ps at 20.00 ps slew and derate 1.05" in output
+    assert "clock insertion ss min: Liberty 180.50 ps at 20.00 ps slew and derate 0.95" in output
+    assert "clock arrival ss: mean register arrival 215.40 ps with the clock driver, against 215.50 ps" in output
 
 
 BAD = {
@@ -212,12 +233,17 @@ BAD = {
     "pin of the wrong direction": dict(liberty=changed(LIBERTY, 'direction : output;', 'direction : input;')),
     "input without hold": dict(liberty=changed(LIBERTY, "timing_type : hold_rising;", "timing_type : min_pulse_width;")),
     "no leakage": dict(liberty=changed(LIBERTY, "cell_leakage_power : 1500.0;", "")),
-    "wrong insertion": dict(clock=CLOCK.replace("insertion 205.0", "insertion 290.0")),
-    "all-sinks figure preferred": dict(clock=CLOCK + "ss sinks 112 insertion 260.0 mean 230.0\n"),
-    "no line for the corner": dict(clock=CLOCK.replace("ss ", "ff ")),
+    "view 3 ps early": dict(liberty=changed(LIBERTY, 'values("200,230")', 'values("197,227")')),
+    "view of another corner at the early side": dict(liberty=changed(LIBERTY, 'values("180,200")', 'values("170,190")')),
+    "mean off the sign-off run": dict(report=signoff_report(mean_ns=0.2162)),
+    "sign-off run of another layout": dict(report=signoff_report(layout=DEF + "\n")),
+    "sign-off report without the corner": dict(report=signoff_report().replace("_SS_", "_FF_")),
+    "sign-off report not read": dict(report="{}"),
+    "no derates in the SDC": dict(sdc="set_timing_derate -cell_delay -late 1.1 [get_lib_cells x]\n"),
+    "no view line for the corner": dict(clock=CLOCK.splitlines()[0] + "\n"),
     "a second line for a corner": dict(clock=CLOCK + CLOCK),
-    "clock report line not understood": dict(clock=CLOCK + "ss registers many\n"),
-    "clock report missing": dict(clock=None),
+    "clock figures line not understood": dict(clock=CLOCK + "ss view sinks many\n"),
+    "clock figures missing": dict(clock=None),
     "Liberty cut short": dict(liberty=LIBERTY[:-4]),
     "netlist without the module": dict(netlist=NETLIST.replace("module blk", "module other")),
 }
@@ -228,14 +254,3 @@ def test_bad_views_fail(tmp_path, name):
     code, output = run(tmp_path, **BAD[name])
     assert code == 1, output
     assert "FAIL" in output
-
-
-ALL_SINKS = ("ss sinks 112 insertion 210.0 mean 201.0 skew 12.0 derated_spread 21.0 registers 100 193.0 to 205.0 "
-             "sram 12 204.0 to 210.0 within the limits of 380 and 60 ps over all sinks\n")
-
-
-@pytest.mark.parametrize("clock", [ALL_SINKS, CLOCK + "ss srams 12 insertion 240.0 min 220.0\n" + ALL_SINKS])
-def test_all_sinks_figure_is_used(tmp_path, clock):
-    code, output = run(tmp_path, clock=clock)
-    assert code == 0, output
-    assert "210.0 ps of the clock report's sinks" in output
