@@ -179,25 +179,101 @@ ci: model-test proof-path-b bench route check test-check early
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_hold --kind min
 
 # HAND-OFF VIEWS
-# GDS, LEF abstract, a timing view and SPEF for each corner, the final netlist and the SDC of each mode, all from
-# the one routed database in $(FLOW_DIR). The views are then compared with the layout and with its clock report,
-# which is remade first if the layout is newer.
+# GDS, LEF abstract, a timing view for each corner, the final netlist and the SDC of each mode, all from the one
+# routed database in $(FLOW_DIR), and the SPEF of each corner from the sign-off run of that database, which must
+# have run first. The views are timed on that SPEF and compared with the layout and with the sign-off figures.
 HANDOFF_DIR ?= build/handoff
-handoff: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_clock.txt
+SIGNOFF_OUT ?= build/signoff/hoolock_fme
+handoff: $(FLOW_DIR)/final.gds
+	test -f $(SIGNOFF_OUT)/report.json
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
 	grep -v "set_driving_cell .*get_ports clk\]" constraints/func.sdc > $(HANDOFF_DIR)/func_views.sdc
-	for corner in $(CORNERS); do FLOW_CORNER=$$corner FLOW_IN=$(FLOW_DIR)/final.odb FLOW_OUT=$(HANDOFF_DIR) \
-		FLOW_SDC=$(HANDOFF_DIR)/func_views.sdc $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; done
+	for corner in $(CORNERS); do spef=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+		FLOW_CORNER=$$corner FLOW_IN=$(FLOW_DIR)/final.odb FLOW_OUT=$(HANDOFF_DIR) FLOW_SPEF=$$spef \
+		FLOW_SDC=$(HANDOFF_DIR)/func_views.sdc $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/handoff_$$corner.log) || exit 1; \
+		FLOW_CORNER=$$corner FLOW_IN=$(FLOW_DIR)/final.odb FLOW_OUT=$(HANDOFF_DIR)/clock.txt FLOW_SPEF=$$spef \
+		FLOW_SDC=constraints/func.sdc $(call layout,flow/handoff_clock.tcl,$(HANDOFF_DIR)/clock_driven_$$corner.log) || exit 1; \
+		slew=$$(awk -v corner=$$corner '$$1 == corner && $$2 == "driven" { print $$(NF-1), $$NF }' $(HANDOFF_DIR)/clock.txt); \
+		FLOW_CORNER=$$corner FLOW_IN=$(FLOW_DIR)/final.odb FLOW_OUT=$(HANDOFF_DIR)/clock.txt FLOW_SPEF=$$spef \
+		FLOW_SDC=$(HANDOFF_DIR)/func_views.sdc FLOW_TEST_FREE=1 FLOW_SLEW="$$slew" \
+		$(call layout,flow/handoff_clock.tcl,$(HANDOFF_DIR)/clock_view_$$corner.log) || exit 1; done
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/hoolock_fme.gds
 	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/hoolock_fme.v
 	for mode in func shift; do FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=constraints/$$mode.sdc FLOW_OUT=$(HANDOFF_DIR)/hoolock_fme_$$mode.sdc \
-		$(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log) || exit 1; grep -h "^handoff:" $(HANDOFF_DIR)/sdc_$$mode.log; done
+		FLOW_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/sdc_$$mode.log) || exit 1; \
+		grep -h "^handoff:" $(HANDOFF_DIR)/sdc_$$mode.log; done
 	! grep -l "^source \|at_mean_arrival" $(HANDOFF_DIR)/hoolock_fme_func.sdc $(HANDOFF_DIR)/hoolock_fme_shift.sdc
 	ls $(HANDOFF_DIR)
 	python3 scripts/check_views.py --def $(FLOW_DIR)/final.def --lef $(HANDOFF_DIR)/hoolock_fme.lef \
 		--netlist $(HANDOFF_DIR)/hoolock_fme.v $(foreach corner,$(CORNERS),--lib $(corner)=$(HANDOFF_DIR)/hoolock_fme_$(corner).lib) \
-		--clock-report $(FLOW_DIR)/final_clock.txt --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9
+		--clock-figures $(HANDOFF_DIR)/clock.txt --sdc $(HANDOFF_DIR)/hoolock_fme_func.sdc \
+		--signoff-report $(SIGNOFF_OUT)/report.json --blocked M1,M2,M3,M4,M5,M6,M7,M8,M9
+	$(MAKE) readback readback-other-corner lef-readback lef-readback-shut
+
+# TIMING READ-BACK
+# Each corner's view is instanced in a minimal top, constrained by the functional hand-off SDC, and its port
+# groups' slacks are compared with the flat timing of the routed block on the same corner's SPEF. The second
+# target times the slow corner's top with the fast view and passes only if the comparison then fails.
+READBACK_DIR ?= $(HANDOFF_DIR)/readback
+.PHONY: readback readback-other-corner
+# $(1) corner, $(2) view corner, $(3) output folder
+define readback_corner
+	FLOW_READBACK=flat FLOW_CORNER=$(1) FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=$(HANDOFF_DIR)/hoolock_fme_func.sdc \
+		FLOW_SPEF=$(HANDOFF_DIR)/hoolock_fme_$(1).spef FLOW_OUT=$(3)/$(1).txt \
+		$(call layout,flow/handoff_readback.tcl,$(3)/flat_$(1).log)
+	python3 scripts/readback_top.py --netlist $(HANDOFF_DIR)/hoolock_fme.v --sdc $(HANDOFF_DIR)/hoolock_fme_func.sdc \
+		--reference $(3)/$(1).txt --corner $(1) --out-verilog $(3)/top.v --out-sdc $(3)/top_$(1).sdc
+	FLOW_READBACK=top FLOW_CORNER=$(1) FLOW_IN=$(3)/top.v FLOW_VIEW=$(HANDOFF_DIR)/hoolock_fme_$(2).lib \
+		FLOW_SDC=$(3)/top_$(1).sdc FLOW_OUT=$(3)/$(1).txt $(call layout,flow/handoff_readback.tcl,$(3)/top_$(1).log)
+endef
+
+readback:
+	rm -rf $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	$(MAKE) $(foreach corner,$(CORNERS),$(READBACK_DIR)/$(corner).txt)
+	python3 scripts/compare_readback.py $(foreach corner,$(CORNERS),$(READBACK_DIR)/$(corner).txt) \
+		--corners $(subst $(space),$(comma),$(CORNERS))
+
+$(READBACK_DIR)/%.txt:
+	$(call readback_corner,$*,$*,$(READBACK_DIR))
+
+readback-other-corner:
+	rm -rf $(READBACK_DIR)_other
+	mkdir -p $(READBACK_DIR)_other
+	$(call readback_corner,ss,ff,$(READBACK_DIR)_other)
+	python3 scripts/compare_readback.py $(READBACK_DIR)_other/ss.txt --corners ss > $(READBACK_DIR)_other/compare.txt \
+		&& { cat $(READBACK_DIR)_other/compare.txt; echo "readback-other-corner: the fast view passed at the slow corner"; exit 1; }; \
+		grep -c "^FAIL" $(READBACK_DIR)_other/compare.txt | sed 's/^/readback-other-corner: failed as it must, /; s/$$/ groups off/'
+
+# LEF READ-BACK
+# The abstract is placed in a small top, one pin on each edge is wired to the top's ports and the supply pins
+# are joined from the top's grid, and the whole is routed. The second target moves the west edge's M4 pins
+# 1 um into the blockage in a copy of the abstract and passes only if the read-back then fails on that edge's pin.
+LEF_READBACK_DIR ?= $(HANDOFF_DIR)/lef_readback
+LEF_READBACK_LEF ?= $(HANDOFF_DIR)/hoolock_fme.lef
+SHUT_DIR = $(LEF_READBACK_DIR)/shut
+.PHONY: lef-readback lef-readback-shut
+lef-readback lef-readback-shut: LAYOUT_THREADS = 4
+
+lef-readback:
+	@mkdir -p $(LEF_READBACK_DIR)
+	FLOW_LEF=$(LEF_READBACK_LEF) FLOW_OUT=$(LEF_READBACK_DIR)/lef_readback \
+		$(call layout,flow/lef_readback.tcl,$(LEF_READBACK_DIR)/lef_readback.log); status=$$?; \
+		grep -h "^lef_readback:" $(LEF_READBACK_DIR)/lef_readback.log; exit $$status
+
+lef-readback-shut:
+	@mkdir -p $(SHUT_DIR)
+	awk '/^ *PIN / { pin = 1 } /^ *OBS *$$/ { pin = 0 } pin && /^ *LAYER / { layer = $$2 } \
+		pin && layer == "M4" && $$1 == "RECT" && $$2 == 0 { $$2 += 1; $$4 += 1; $$0 = "        " $$0 } { print }' \
+		$(LEF_READBACK_LEF) > $(SHUT_DIR)/hoolock_fme.lef
+	FLOW_LEF=$(SHUT_DIR)/hoolock_fme.lef FLOW_OUT=$(SHUT_DIR)/lef_readback \
+		$(call layout,flow/lef_readback.tcl,$(SHUT_DIR)/lef_readback.log) \
+		&& { echo "lef-readback-shut: the read-back passed with the west pins inside the blockage"; exit 1; }; \
+		grep -h "^lef_readback:" $(SHUT_DIR)/lef_readback.log; \
+		pin=$$(sed -n 's/^lef_readback: west pin \([^ ]*\) .*/\1/p' $(SHUT_DIR)/lef_readback.log); \
+		[ -n "$$pin" ] && grep "^lef_readback: access .*FAIL$$" $(SHUT_DIR)/lef_readback.log | grep -qF "u_block/$$pin" \
+		&& echo "lef-readback-shut: failed as it must, on u_block/$$pin"
 
 # SIGN-OFF
 # Outside CI: the whole design from its sources to the GDS, the sign-off command, and the project's own checks.
