@@ -10,7 +10,7 @@ MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 include tools/tools.mk
 include tools/verify.mk
 
-.PHONY: signoff handoff synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
+.PHONY: signoff handoff digests synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/hoolock_fme.v
@@ -274,6 +274,13 @@ lef-readback-shut:
 		pin=$$(sed -n 's/^lef_readback: west pin \([^ ]*\) .*/\1/p' $(SHUT_DIR)/lef_readback.log); \
 		[ -n "$$pin" ] && grep "^lef_readback: access .*FAIL$$" $(SHUT_DIR)/lef_readback.log | grep -qF "u_block/$$pin" \
 		&& echo "lef-readback-shut: failed as it must, on u_block/$$pin"
+
+# LAYOUT DIGESTS
+# The checksums that show two builds to hold the same layout. The GDS is also digested with the merge's dates
+# set to zero, since they are the only bytes in which two merges of one layout differ.
+digests: $(FLOW_DIR)/final.gds
+	sha256sum $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.gds
+	python3 scripts/gds_digest.py $(FLOW_DIR)/final.gds
 
 # SIGN-OFF
 # Outside CI: the whole design from its sources to the GDS, the sign-off command, and the project's own checks.
