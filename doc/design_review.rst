@@ -272,3 +272,82 @@ one-way sums within 16 bits after the lift, v within -2,611,200 to
 10,983,424), and the value before the clip within 10 bits signed. The
 change adds about 430 cells a lane, and the design at 106,185 cells stays
 3,815 cells under what the sign-off machine fits in one level.
+
+Hand-off review
+---------------
+
+The hand-off views of release 1.0 were read as the top level reads them,
+and the testbench's failure handling and the surviving mutant of path B
+were looked at again. None of the findings changes the RTL, the
+constraints or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The Liberty clock insertion was 257.9 / 205.1 / 177.3 ps at SS / TT
+       / FF, against a sign-off mean register arrival of 271.0 / 211.1 /
+       178.5 ps, and the view check accepted anything within 10% (27 ps at
+       SS). The views were timed on the flow's extraction, which put the
+       latest sink 10.8 ps early at SS, and the handed-off SPEF was that
+       extraction too. The rest of the gap is the clock driver that the
+       sign-off figures count and the view leaves to the top (15.6 ps at
+       SS), and the latest sink against the mean.
+     - moderate
+     - The views are timed on the sign-off run's SPEF, which is the SPEF
+       handed off. The check takes the view's clock-tree tables at the
+       driver's slew, derated, against the layout's latest late and
+       earliest early sink within 2 ps, and the mean with the driver
+       against the sign-off mean within 0.5 ps.
+     - ``scripts/check_views.py`` in ``make handoff``, and its tests.
+       Release 1.0's views fail it by 10.8 ps at SS
+   * - H2
+     - The hand-off SDCs chose their reference register before the wires
+       were read, 3.6 ps before the mean register arrival at SS.
+     - minor
+     - The SPEF is read before the SDC, so the reference register arrives
+       at the mean.
+     - the integration notes' hand-off section
+   * - H3
+     - The views had never been read back into a top-level timing run.
+       Read back, the abstract of release 1.0 failed: its pin cut-outs had
+       the minimum spacing of 24 nm on M4 and M5, the router takes the
+       blockage as wide metal (72 nm), and four pins had no access and six
+       spacing markers were left.
+     - serious
+     - A timing read-back at every corner compares each port group of a
+       minimal top with the flat timing within 4 ps, after the flat
+       timing's reconvergence credit. An abstract read-back routes a pin on
+       each edge and the supply straps. The pins are cut out at the
+       wide-metal spacing.
+     - ``make readback`` and ``make lef-readback`` in ``make handoff``,
+       each with a bad input that must fail (a view of another corner,
+       pins moved into the blockage)
+   * - H4
+     - The path-B mutant that the verification notes called a test miss
+       (bit 3 of the first partial sum of the horizontal filter stuck at 1)
+       cannot be killed. Every path-B sum is a multiple of 16, so adding 8
+       never crosses a rounding step, and a case "within 8 below a step"
+       does not exist.
+     - minor
+     - No test. The verification notes list it with the equivalent
+       survivors and give the argument.
+     - ``make proof-path-b`` (in CI), which must also fail when the
+       diagonal rule is dropped from its harness
+   * - H5
+     - A failing testbench run printed BENCH FAIL and ended with
+       ``$finish``, so the simulator exited 0 and only scripts that read
+       the line saw the failure.
+     - minor
+     - A failing run stops with ``$fatal`` after its line. The scan and X
+       checks already stopped with ``$error``, and their make targets now
+       print the exit status.
+     - a corrupted ``ties`` case and a cut window stream in both
+       simulators (exit 1), and the scan and X tests' bad inputs
+

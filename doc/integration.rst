@@ -11,8 +11,9 @@ specification.
 
 Unless a line says otherwise, every figure comes from run r22 (RTL of commit
 bb600ad, flow of commit c17ca96). Timing, power and drop come from the
-sign-off run on r22 (commit e6a4dbe), which passed with 28 groups passed
-and 6 not applicable. The project's own checks that follow it (scan shift,
+clean sign-off run of release 1.0.1 (commit 6ea4b90) on r22, which gave
+SIGNOFF PASS with 28 groups passed and 6 not applicable. Release 1.0's run
+(commit e6a4dbe) on the same layout gave the same figures. The project's own checks that follow it (scan shift,
 X after reset, equivalence of the routed netlist with the RTL, floorplan)
 pass too. Pins and straps were read from r22's routed DEF and the scan
 chains from the scan check on its routed netlist. The clock table comes
@@ -300,30 +301,139 @@ contains the change, and the testbench's fractions case (a step of
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views from one routed database: the
-GDS, the LEF abstract, a Liberty timing view and the SPEF of each corner
-(slow, typical and fast), the final netlist, and the SDC of each mode
-(``hoolock_fme_func.sdc`` and ``hoolock_fme_shift.sdc``). Each corner's
-views are written in a session of its own, since a session with several
-corners loaded gives the fast view the slow clock-to-output. The timing
+``make handoff`` writes the hand-off views from one routed database and
+its sign-off run, which must have run first: the GDS, the LEF abstract, a
+Liberty timing view and the SPEF of each corner (slow, typical and fast),
+the final netlist, and the SDC of each mode (``hoolock_fme_func.sdc`` and
+``hoolock_fme_shift.sdc``). The SPEF of each corner is the sign-off run's
+own extraction, with coupling capacitance and the sign-off via
+resistances, and each timing view is written from it. The sign-off run
+extracts once for all corners, so the three SPEF files are the same. Each
+corner's view is written in a session of its own, since a session with
+several corners loaded gives the fast view the slow clock-to-output. The
 views come from a copy of the functional SDC without the clock port's
 driving cell, which would otherwise be counted into every arc. The SDCs
-are written back by the timer with every port delay resolved to its
-reference register, so they source no helper file.
+are written back by the timer on the slow corner's SPEF, with every port
+delay resolved to its reference register, so they source no helper file.
 
-The views of today were built from r22. ``make handoff`` checks them
-against the layout with ``scripts/check_views.py``, and on r22 all agree:
-the LEF's size, supply straps and 369 signal pins against the DEF, its
-blockage open only around the pins, and the Liberty pins and arcs against
-the netlist at each corner. The clock insertion in the Liberty is 257.9 /
-205.1 / 177.3 ps against 273.7 / 213.9 / 182.5 ps of the clock report at
-SS / TT / FF, within the check's 10%.
+Figures in this section come from ``make handoff`` on the clean build of
+commit 6ea4b90, whose layout is r22.
 
-Both SDCs reference every port delay to the register clock pin
-``g_win_stream[0].u_win_stream.g_fill[0].g_word[2].columns[0]$_DFF_P_/CLK``,
-which the sign-off run times 3.6 / 2.8 / 2.4 ps before its mean register
-arrival at SS / TT / FF. Timed against these files, the input hold and output setup
-slacks are smaller than in the port table by that much.
+Clock insertion of the timing view
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The view's ``max_clock_tree_path`` and ``min_clock_tree_path`` are the
+latest and the earliest sink (registers and SRAM clock pins) from an ideal
+``clk`` pin, without derates, as tables of the pin's slew. They are not the
+mean register arrival that the port budgets count from, and they leave out
+the driver of ``clk``, which belongs to the top. The sign-off figures count
+a ``BUFx4_ASAP7_75t_L`` driving the pin.
+
+We compare the view with the layout by taking its tables at the slew that
+this driver gives, derated as the functional constraints derate (0.95
+early, 1.05 late), against the earliest early and latest late sink of the
+routed block timed on the same SPEF with that slew on ``clk`` and no
+driver. The bound is 2 ps, which covers the linear interpolation between
+the table's slew points. The mean register arrival of the same session
+with the driver is compared with the sign-off run's mean, within 0.5 ps.
+
+======  ======  ===========  ===========  ===========  ===========  ===========  ========
+corner  slew    view late    layout       view early   layout       mean with    sign-off
+        (ps)    latest       latest late  earliest     earliest     driver       mean
+======  ======  ===========  ===========  ===========  ===========  ===========  ========
+SS      47.8    290.84       291.03       223.13       223.26       270.84       270.95
+TT      32.5    228.95       228.97       175.05       175.10       211.09       211.13
+FF      24.1    195.18       195.19       148.96       149.01       178.50       178.49
+======  ======  ===========  ===========  ===========  ===========  ===========  ========
+
+All figures are in ps. The driver adds 15.6, 10.0 and 6.6 ps to the mean
+register arrival at SS, TT and FF, so a top that drives ``clk`` with a
+``BUFx4_ASAP7_75t_L`` sees the block's registers where the sign-off run
+puts them. The underated tables at that slew give a latest sink of 277.0,
+218.0 and 185.9 ps at SS, TT and FF.
+
+The views of release 1.0 were 10.8 ps early against the latest late sink
+at SS (8.3 at TT, 5.7 at FF), because they were timed on the flow's own
+extraction. That extraction guesses the resistance of the upper vias and
+counts less coupling. The comparison of release 1.0 (within 10% of the
+flow's clock report) accepted them, and the one above fails them.
+
+Timing read back at a top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each corner a minimal top (``hoolock_fme_top``, one instance of the
+block and its ports wired straight through) is timed with the block as a
+cell of that corner's view. The top takes the functional hand-off SDC as
+it stands, except that each port delay, which the SDC references to the
+register ``u_win_loader.high_data[3][42]``, is referenced to a virtual
+clock whose source latency is that register's early and late arrival in
+the flat timing of the corner. The SRAM derates are left out, since the
+SRAMs lie inside the view. The flat timing is the routed block on the same
+corner's hand-off SPEF with the same SDC. Both report the worst setup and
+hold slack of each port group.
+
+The flat timing credits the clock path that an output's launching
+register shares with the reference register (clock reconvergence
+pessimism removal), which a timing view cannot carry. The outputs are
+therefore compared with the flat slack less that credit. The bound is 4 ps.
+
+========  =========  ===========  ===========  ===========  ===========  ======
+group     direction  setup top    setup flat   hold top     hold flat    credit
+========  =========  ===========  ===========  ===========  ===========  ======
+``win_``  in              +32.01       +30.31       +41.48       +43.76    0.00
+``win_``  out             +61.04       +88.68      +105.17      +128.19   24.86
+``mb_``   in              +92.14       +90.17       +51.95       +54.24    0.00
+``mb_``   out            +140.01      +167.57       +97.39      +120.18   24.86
+``cmd_``  in              +84.26       +85.48       +53.72       +55.75    0.00
+``cmd_``  out            +163.48      +179.05      +101.85      +112.66   12.89
+``res_``  in             +111.59      +109.59       +70.08       +72.47    0.00
+``res_``  out            +201.20      +216.79       +80.83       +91.64   12.89
+========  =========  ===========  ===========  ===========  ===========  ======
+
+The table gives the SS figures in ps. The read-back passes at all three
+corners, and the largest difference after the credit is 2.96 ps.
+The top sees the outputs up to 24.9 ps (SS) more pessimistically than the
+sign-off timing, which is the credit. ``make handoff`` also times the SS
+top with the FF view, and that comparison must fail (16 of 16 checks are
+off by 30 to 183 ps).
+
+Abstract read back at a top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second minimal top (303.64 x 210.33 um) places the LEF abstract with a
+25.92 um margin, which is a whole number of every track pitch, the row
+height and the site width, so that the block's pins stay on the top's
+tracks. It wires the pin nearest the middle of each edge (``win_tdata[10]``
+west, ``res_last`` east, ``cmd_data[17]`` south, ``scan_out[7]`` north)
+through a buffer to a port, and routes them on M2 to M7. Its supply grid
+runs straps on the Pad layer over the die, which drop vias onto the
+block's M9 straps, because the block's M8 and M9 straps lie inside its
+blockage and cannot be reached from the side. The router leaves no marker
+and every pin has access, all eight nets are connected, and both supply
+grids are one piece with 13 of the block's M9 straps touched for each net.
+
+The abstract of release 1.0 failed this. It cut each pin out of the
+blockage with the minimum spacing (24 nm on M4 and M5), but the router
+takes the blockage as wide metal, which needs 72 nm, so four pins had no
+access point and six spacing markers were left. The abstract now cuts the
+pins out at the wide-metal spacing. A copy of the abstract with the west
+edge's pins moved 1 um into the blockage must fail the read-back, and
+does.
+
+Other checks of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views.py`` also compares the LEF's size, supply straps and
+369 signal pins with the DEF, checks that its blockage is open only around
+the pins, and checks the Liberty pins and arcs against the netlist at each
+corner. The sign-off report must name the same DEF, by its checksum.
+
+The functional SDC references every port delay to the register clock pin
+``u_win_loader.high_data[3][42]$_DFFE_PP_/CLK`` and the shift SDC to
+``u_cur_loader.wr_data[46]$_DFFE_PP_/CLK``. The functional reference
+arrives at 270.84 ps at SS (midway between early and late), the same as
+the mean register arrival. The SDCs of release 1.0 had chosen their
+reference before the wires were read, 3.6 ps before the mean at SS.
 
 What these figures leave out
 ----------------------------
@@ -338,4 +448,7 @@ What these figures leave out
 - No capture mode of the scan test was timed, and the equivalence check
   compares the routed netlist with the RTL only with ``scan_en`` and
   ``test_mode`` low.
-- The hand-off views have not been read back into a top-level timing run.
+- The read-backs use minimal tops with no wires of their own. The timing
+  read-back drives the block's pins with the constraints' driving cells as
+  lumped loads, and the abstract read-back checks routing and access, not
+  the top's timing or its density rules on the Pad layer.
