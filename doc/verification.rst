@@ -100,6 +100,18 @@ test in ``tests/``):
   macro orientation, halos and routing layers,
 - slack gates on the repaired tree and the routed design.
 
+Further checks run in the root ``Makefile``:
+
+- ``make proof-path-b`` (in CI), the proof that the path-B survivor below
+  is equivalent, which must also fail without the diagonal rule,
+- ``make handoff`` (outside CI, after a sign-off run), which compares the
+  hand-off views with the layout and the sign-off figures and reads them
+  back at a minimal top. Its timing read-back must fail with a view of
+  another corner and its abstract read-back with pins moved into the
+  blockage, and both do (the integration notes, Hand-off views),
+- ``scripts/gds_digest.py``, a GDS checksum without the merge's dates,
+  with tests of a changed shape and a cut file.
+
 The scan and X checks end a failing run with ``$error``, on which the
 simulator and Verilator both exit with status 1. The make targets print
 ``simulator exit N`` and fail unless N is 0 and the PASS line was printed,
