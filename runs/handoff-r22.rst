@@ -86,3 +86,24 @@ supply grids joined                 VDD, VSS     VDD, VSS
 ==================================  ===========  ===========
 
 The abstract read-back runs no timing and checks no density rule on the Pad layer.
+
+Release runs
+------------
+
+From a clean checkout of 6ea4b90, ``make signoff`` rebuilt r22 with the same DEF and netlist as release 1.0
+(the GDS differs only in the merge's dates) and ended::
+
+    SIGNOFF PASS hoolock_fme: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SCAN PASS
+    X CHECK PASS
+    equiv: build/flow/final.v exit 0 after 105 s
+    check_floorplan: 0 failed
+
+The release run on the same build::
+
+    SIGNOFF PASS hoolock_fme: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make handoff`` on the same checkout then passed, with ``check_views: all views agree with the layout``,
+``compare_readback: the top agrees with the flat timing``, ``readback-other-corner: failed as it must, 16
+groups off``, ``lef_readback: PASS`` and ``lef-readback-shut: failed as it must, on u_block/win_tdata[10]``.
+

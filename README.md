@@ -11,20 +11,19 @@ with twelve single-port SRAMs, built here with 4 lanes.
 
 ![layout](doc/layout.png)
 
-**Status: signed off.** `make signoff` from a clean checkout of commit
-e6a4dbe gives SIGNOFF PASS (28 groups passed, 6 not applicable), and the
-project's own checks pass on the same layout. `runs/signoff.csv` holds that
-run's recorded figures and `runs/r22-port-hold.rst` the layout's record.
-Release 1.0 is commit e6a4dbe: `signoff run signoff/hoolock_fme.toml
---release` on the same build also gives SIGNOFF PASS (29 passed, 5 not
-applicable).
+**Status: signed off, release 1.0.1.** `make signoff` from a clean
+checkout of commit 6ea4b90 gives SIGNOFF PASS (28 groups passed, 6 not applicable), and the project's own
+checks pass on the same layout. `signoff run signoff/hoolock_fme.toml
+--release` on that build also gives SIGNOFF PASS (29 groups passed, 5 not applicable), and `make handoff`
+on it passes with both read-backs. `runs/signoff.csv` holds the recorded
+figures of the clean run, and `runs/handoff-r22.rst` the hand-off
+record. The layout is r22, the same as release 1.0.
 
 ## Targets and results
 
 Figures come from layout run r22 (RTL of commit bb600ad, flow of commit
-c17ca96) and its whole sign-off run, made by `make signoff` from a clean
-checkout of commit e6a4dbe, unless a row says otherwise. Later commits
-change documents and the hand-off check only.
+c17ca96) and the clean `make signoff` run of commit 6ea4b90, unless a row says
+otherwise. The flow's own reports of r22 are the same in both releases.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -32,8 +31,8 @@ change documents and the hand-off check only.
 | cycles per MB times lanes | at most 3,840 | 896 x 4 = 3,584 (six 1080i60 channels) | bench run `workload` |
 | lanes | 4 to 10, planned 8 | 4, the bottom of the range, because the engine is over the planned size at every lane count | `runs/sizing.rst` |
 | cells | about 85,000 (the requirements' estimate) | planned about 105,000 at 4 lanes after the first synthesis; 106,185 synthesized (29,773 registers), 123,587 placed with the tree and repair | r22 synthesis, `runs/sizing.rst` |
-| clock insertion delay, all 29,785 sinks (registers and SRAM clock pins) | at most 380 ps | 273.7 / 213.9 / 182.5 ps at SS / TT / FF | r22, `flow/clock_report.tcl` |
-| clock skew, all sinks | at most 60 ps | 24.0 / 20.5 / 19.7 ps at SS / TT / FF | r22, `flow/clock_report.tcl` |
+| clock insertion delay, all 29,785 sinks (registers and SRAM clock pins) | at most 380 ps | 273.7 / 213.9 / 182.5 ps at SS / TT / FF on the flow's extraction; on the sign-off extraction the mean register arrival is at most 289.5 ps (shift mode, SS) | r22, `flow/clock_report.tcl`; sign-off on r22 |
+| clock skew, all sinks | at most 60 ps | 24.0 / 20.5 / 19.7 ps at SS / TT / FF on the flow's extraction; 28.1 ps in sign-off | r22, `flow/clock_report.tcl`; sign-off on r22 |
 | SLVT share | at most 25% | 22.9% | r22, `scripts/vt_share.py` |
 | outline | rectangle 1.6:1 at 62% utilization, die at most 40,600 um2 | core 249.64 x 156.33 um (1.60:1) at 62.0% before the tree and repair, die 39,908 um2 | r22 floorplan |
 | static IR drop | 3% per rail | 1.55% VDD (10.9 mV), 1.31% VSS (9.2 mV), estimates since the SRAMs rest on the specification's figures | sign-off on r22 |
@@ -42,66 +41,100 @@ change documents and the hand-off check only.
 
 ## What is closed and what is open
 
-Closed by the sign-off command on r22: lock, size, design, structure,
-placement, grid, crossings, equivalence, LVS (metal traced to the cell pins,
-since the kit has no LVS deck), coverage, bench, macros, electrical,
-parasitics, slack in both modes at all three corners, corners, the RTL
-check, power, routing, IR drop, gate simulation, exceptions, constrained,
-clocks, SDC, DRC, mutants and goals. Frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge. The project's own checks pass on
-r22's routed netlist: the scan shift through all 16 chains (1,860 and
-1,861 flip-flops), the four-state reset check, the equivalence proof
-against the RTL (exit 0), the floorplan check (0 failed), the SLVT share
-and the clock limits over all sinks at every corner. `signoff/pending` is
-empty.
+Closed by the sign-off command on r22 in the clean run of 6ea4b90: lock, size, design, structure, placement, grid, crossings, equivalence, LVS (metal traced to the cell pins, since the kit has no LVS deck), coverage, bench, macros, electrical, parasitics, slack in both modes at all three corners, corners, the RTL check, power, routing, IR drop, gate simulation, exceptions, constrained, clocks, SDC, DRC, mutants and goals.
+Frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The project's own checks pass on r22's routed
+netlist: the scan shift through all 16 chains (1,860 and 1,861
+flip-flops), the four-state reset check, the equivalence proof against the
+RTL (exit 0), the floorplan check (0 failed), the SLVT share and the clock
+limits over all sinks at every corner. `signoff/pending` is empty.
 
 Open:
 
-- one surviving mutant is a miss of the tests (a stuck bit of an
-  intermediate sum in path B's horizontal filter). The sign-off bar of 85%
-  is met at 90%, but the test that kills it is not written
-  (`doc/verification.rst`, Known weaknesses),
 - the lane count is 4, the bottom of the range, so the engine carries six
-  1080i60 channels rather than the planned twelve (`runs/sizing.rst`).
+  1080i60 channels rather than the planned twelve (`runs/sizing.rst`),
+- the GDS carries the time of its merge in every library and structure
+  header, so two builds of one layout differ in those bytes
+  (`scripts/gds_digest.py` compares them without the dates).
 
-## Release 1.0
+## Release 1.0.1
 
-Hoolock-FME 1.0 is the weighted-prediction quarter-sample refinement
-engine at 4 lanes, as a flat ASAP7 hard macro of 251.80 x 158.49 um at
-1.485 GHz. It is the layout r22 of commit e6a4dbe. Its clean `make signoff`
-run and the release run (`--release`, with the release bars, so that
-nothing may be open) on that build both give SIGNOFF PASS, and every figure
-of the table above comes from them or from the flow's reports of the same
-layout.
+Release 1.0.1 is commit 6ea4b90. It changes no RTL, constraint or flow step
+of the layout. The routed DEF and the netlist of its clean build are those
+of release 1.0 byte for byte, and the GDS differs only in the merge's
+dates.
 
-What was signed off: every group of the sign-off command in one whole run
-from a clean checkout (SIGNOFF PASS), with setup, hold, slew, capacitance
-and fanout in the functional and scan-shift modes at SS, TT and FF on the
-sign-off extraction with 5% OCV, the port budgets, the bench on the RTL
-and the netlists, coverage and mutants, equivalence, DRC, LVS, antennas,
-the power grid and static IR drop.
+| file | release 1.0 (clean build of e6a4dbe) | release 1.0.1 (clean build of 6ea4b90) |
+|---|---|---|
+| `final.def` (sha256) | `e142b6c29bae0129...145cafda` | `e142b6c29bae0129...145cafda` |
+| `final.v` (sha256) | `e147ecb526dc79e7...83833a17` | `e147ecb526dc79e7...83833a17` |
+| `final.gds` (sha256) | `7e24d623bedcd89f...e0419830` | `e6cdf4aa2b93c39f...5d279ef` |
+| `final.gds` without dates | `6a0a62f310ee1b10...8e0e6a8f` | `6a0a62f310ee1b10...8e0e6a8f` |
 
-What rests on estimates or was not run:
+Release 1.0's DEF and GDS checksums are also the inputs that its sign-off
+report (`report.json`) names. The checksums were taken with `sha256sum` and
+`scripts/gds_digest.py` (`make digests`) on both builds.
+
+What changed:
+
+- The timing views are written from the sign-off run's SPEF, which is the
+  SPEF handed off. Release 1.0 used the flow's extraction, which put the
+  latest clock sink 10.8 ps early at SS.
+- `scripts/check_views.py` compares the views' clock insertion with the
+  layout within 2 ps and with the sign-off mean within 0.5 ps, in place of
+  10% of the flow's clock report. It fails release 1.0's views.
+- The hand-off SDCs choose their reference register after the wires are
+  read, so it arrives at the mean register arrival.
+- The LEF abstract cuts the pins out of its blockage at the wide-metal
+  spacing (72 nm on M4 to M7). Release 1.0's abstract left four pins
+  without access at a top.
+- `make handoff` reads the views back: each corner's timing view in a
+  minimal top against the flat timing, and the abstract routed to a pin on
+  every edge and to the supply straps. Each has a bad input that must fail.
+- A failing testbench run ends with a non-zero exit in both simulators.
+- The path-B mutant that release 1.0 listed as a test miss is equivalent.
+  `make proof-path-b` proves that the stuck bit changes no output, so no
+  test can kill it, and none was written.
+
+What was run: the clean `make signoff` of 6ea4b90 (SIGNOFF PASS, recorded
+with `--record`), the release run on its build (SIGNOFF PASS), and `make
+handoff` on the same checkout, which passed. Every figure of the table
+above is the one of release 1.0's run, except the RTL simulation time (5.5 s against 7.1 s), and `runs/signoff.csv` came out unchanged.
+
+The read-back figures (`doc/integration.rst`, Hand-off views):
+
+- clock insertion of the views at the driver's slew, derated, against the
+  layout's latest late sink: 290.84 / 228.95 / 195.18 ps against 291.03 /
+  228.97 / 195.19 ps at SS / TT / FF. Without derates the latest sink is
+  277.0 / 218.0 / 185.9 ps from the `clk` pin. The mean register arrival
+  with the clock driver is 270.84 / 211.09 / 178.50 ps against 270.95 /
+  211.13 / 178.49 ps in sign-off, and the driver adds 15.6 / 10.0 / 6.6 ps
+  of it,
+- timing read back at a top: every port group's worst setup and hold within
+  2.96 ps of the flat timing at every corner, after the flat timing's
+  reconvergence credit of up to 24.9 ps on the outputs,
+- abstract read back at a top: no router marker, every pin with access, no
+  open net, both supplies joined.
+
+What rests on estimates or was not run, as in release 1.0:
 
 - the twelve SRAMs have typical-only timing views with a 10% derate and no
   layout, so every SRAM path, the power and the drop are estimates, and
   DRC and LVS take the macros as black boxes,
-- the DRC deck ran on 84 of the die's 416 windows, and 54,144 markers in 14
-  rules that stock blocks also break are not judged,
-- the RTL equivalence check rests 947 of 90,059 compare points on 20,000
-  random cycles, and every equivalence check compares with `scan_en` and
-  `test_mode` low,
+- the DRC deck ran on 84 of the die's 416 windows, and 54,144 markers in rules that
+  stock blocks also break are not judged,
+- the RTL equivalence check rests 947 of 90,059 compare points on
+  20,000 random cycles, and every equivalence
+  check compares with `scan_en` and `test_mode` low,
 - no capture mode of the scan test is timed, and glitch power is left out,
-- the hand-off views have not been read back into a top-level timing run,
-- one surviving mutant is a miss of the tests, as listed above.
+- the read-backs use minimal tops with no wires of their own, and the top's
+  supply reaches the block's M9 straps from the Pad layer.
 
-`make handoff` on the same checkout writes the GDS, LEF abstract, a
-Liberty view and SPEF for each corner, the netlist and the SDC of each
-mode, and compares them with the layout. On r22 the comparison passes
-(`check_views: all views agree with the layout`), with the Liberty clock
-insertion 257.9 / 205.1 / 177.3 ps against 273.7 / 213.9 / 182.5 ps of the
-clock report. The integration notes give the pins, the clock, the port
-budgets, power and test for the top owner.
+## Release 1.0
+
+Release 1.0 is commit e6a4dbe, the same layout r22. Its clean `make
+signoff` run and its release run both gave SIGNOFF PASS. Its hand-off views
+were timed on the flow's extraction, and its abstract was not read back,
+so release 1.0.1 replaces them.
 
 ## Using the repository
 
@@ -121,6 +154,8 @@ budgets, power and test for the top owner.
 `make route gds picture` builds the design from the RTL to the GDS and the
 layout picture. `make signoff` builds it from a clean checkout and runs the
 sign-off command and the project's own checks, and `make handoff` then
-writes and checks the hand-off views. The test command is `make ci`. It needs the sign-off command
+writes the hand-off views from that sign-off run, checks them against the
+layout and reads them back at a minimal top. `make digests` prints the
+checksums that compare two builds. The test command is `make ci`. It needs the sign-off command
 `signoff`, which is the project's sign-off: only its SIGNOFF PASS counts as
 signed off.
