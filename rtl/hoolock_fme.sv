@@ -437,9 +437,14 @@ module hoolock_fme
   // from their registers in the candidate generator and the compare unit, which is their one stage. Both change
   // once a wave, eight or more cycles after the lanes have taken them.
   localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
+`ifdef HOOLOCK_FME12
+  localparam int TOP_STAGES = BROADCAST_STAGES - 1;    // the quads hold the last stage
+`else
+  localparam int TOP_STAGES = BROADCAST_STAGES;
+`endif
 
   logic [RECORDS*COST_WIDTH-1:0] best;
-  logic [BROADCAST_WIDTH-1:0]    broadcast [BROADCAST_STAGES + 1];
+  logic [BROADCAST_WIDTH-1:0]    broadcast [TOP_STAGES + 1];
   logic                          lane_beat_valid;
   logic                          lane_beat_first;
   logic [5:0]                    lane_beat_t;
@@ -448,20 +453,70 @@ module hoolock_fme
 
   assign broadcast[0] = {beat_valid, beat_first, beat_t, patch[3], patch[2], patch[1], patch[0], cur_samples};
 
-  for (genvar s = 0; s < BROADCAST_STAGES; s++) begin : g_broadcast
+  for (genvar s = 0; s < TOP_STAGES; s++) begin : g_broadcast
     always_ff @(posedge clk) begin
       broadcast[s + 1] <= broadcast[s];
     end
   end
 
   assign {lane_beat_valid, lane_beat_first, lane_beat_t, lane_patch[3], lane_patch[2], lane_patch[1],
-          lane_patch[0], lane_cur} = broadcast[BROADCAST_STAGES];
+          lane_patch[0], lane_cur} = broadcast[TOP_STAGES];
 
   // LANES
   logic [LANES-1:0]                        result_valid;
   logic [LANES-1:0]                        result_live;
   logic [LANES*PARTITIONS*COST_WIDTH-1:0]  result_cost;
 
+`ifdef HOOLOCK_FME12
+  // Quad 0 holds lanes 0 to 3 and quad 1 lanes 4 to 7. Their scan chains are joined to the top's after placement.
+  localparam int QUAD_COST_WIDTH = QUAD_LANES * PARTITIONS * COST_WIDTH;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [QUAD_CHAINS-1:0] quad_scan_out [2];
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  hoolock_lane_quad u_quad_0 (
+    .clk          (clk),
+    .rst          (rst[RST_LANE +: QUAD_LANES]),
+    .scan_en      (scan_en),
+    .scan_in      ('0),
+    .scan_out     (quad_scan_out[0]),
+    .beat_valid   (lane_beat_valid),
+    .beat_first   (lane_beat_first),
+    .beat_t       (lane_beat_t),
+    .patch0       (lane_patch[0]),
+    .patch1       (lane_patch[1]),
+    .patch2       (lane_patch[2]),
+    .patch3       (lane_patch[3]),
+    .cur          (lane_cur),
+    .param        (params[0 +: QUAD_LANES*PARAM_WIDTH]),
+    .best         (best),
+    .result_valid (result_valid[0 +: QUAD_LANES]),
+    .result_live  (result_live[0 +: QUAD_LANES]),
+    .result_cost  (result_cost[0 +: QUAD_COST_WIDTH])
+  );
+
+  hoolock_lane_quad u_quad_1 (
+    .clk          (clk),
+    .rst          (rst[RST_LANE + QUAD_LANES +: QUAD_LANES]),
+    .scan_en      (scan_en),
+    .scan_in      ('0),
+    .scan_out     (quad_scan_out[1]),
+    .beat_valid   (lane_beat_valid),
+    .beat_first   (lane_beat_first),
+    .beat_t       (lane_beat_t),
+    .patch0       (lane_patch[0]),
+    .patch1       (lane_patch[1]),
+    .patch2       (lane_patch[2]),
+    .patch3       (lane_patch[3]),
+    .cur          (lane_cur),
+    .param        (params[QUAD_LANES*PARAM_WIDTH +: QUAD_LANES*PARAM_WIDTH]),
+    .best         (best),
+    .result_valid (result_valid[QUAD_LANES +: QUAD_LANES]),
+    .result_live  (result_live[QUAD_LANES +: QUAD_LANES]),
+    .result_cost  (result_cost[QUAD_COST_WIDTH +: QUAD_COST_WIDTH])
+  );
+`else
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     hoolock_lane u_lane (
       .clk          (clk),
@@ -482,6 +537,7 @@ module hoolock_fme
       .result_cost  (result_cost[PARTITIONS*COST_WIDTH*i +: PARTITIONS*COST_WIDTH])
     );
   end
+`endif
 
   // COMPARE AND RESULTS
   logic        wr_valid;

@@ -2,11 +2,19 @@
 package hoolock_pkg;
 
   // SIZING
+  // The twelve-channel build has eight lanes in two hardened quads, which hold the second broadcast stage.
+`ifdef HOOLOCK_FME12
+  localparam int LANES = 8;
+  localparam int BROADCAST_STAGES = 2;
+`else
   localparam int LANES = 4;
+  localparam int BROADCAST_STAGES = 1;
+`endif
   localparam int CANDIDATES = 54;
   localparam int WAVES = (CANDIDATES + LANES - 1) / LANES;
   localparam int BEATS = 64;
-  localparam int BROADCAST_STAGES = 1;
+  localparam int QUAD_LANES = 4;
+  localparam int QUAD_CHAINS = 8;
 
   // COSTS
   localparam int COST_WIDTH = 17;
