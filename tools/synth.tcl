@@ -15,6 +15,9 @@ foreach vt {L RVT SL} tag {LVT RVT SLVT} {
 }
 set macros {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
 foreach macro $macros { read_liberty $lib_dir/$macro.lib }
+# A level above a hardened block reads the block's timing view where one is built.
+set block_libs [expr {[info exists ::env(SYNTH_BLOCK_LIBS)] ? $::env(SYNTH_BLOCK_LIBS) : {}}]
+foreach lib $block_libs { read_liberty $lib }
 
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,7 +33,7 @@ set_layout_estimate -figures {leak_price 0.25}
 
 # SOURCES
 set sources {}
-set top hoolock_fme
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "hoolock_fme"}]
 set fh [open $file_list]
 foreach line [split [read $fh] "\n"] {
     set line [string trim [regsub {//.*|#.*} $line ""]]
@@ -50,8 +53,11 @@ foreach source $sources {
         if {[regexp "module\\s+$macro\\M" $text] && $macro ni $boxes} { lappend boxes $macro }
     }
 }
+# A hardened block is a box too, and the derivative's define selects its build.
+foreach box [expr {[info exists ::env(SYNTH_BLOCKS)] ? $::env(SYNTH_BLOCKS) : {}}] { lappend boxes $box }
 set options {}
 foreach box $boxes { lappend options -blackbox $box }
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] { lappend options -define $define }
 read_rtl -top $top {*}$options $sources
 
 # REGISTERS AND HIERARCHY
@@ -62,7 +68,8 @@ set_keep_hierarchy -all -min_size 1500 -across
 
 # CONSTRAINTS
 set ::flow_test_free 1
-read_sdc -read_dir /opt/signoff [file normalize [file join [file dirname [info script]] ../constraints/func.sdc]]
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/func.sdc"}]
+read_sdc -read_dir /opt/signoff [file normalize [file join [file dirname [info script]] .. $sdc]]
 
 # High effort builds the lane arithmetic for speed where medium left it 200 ps short after placement.
 synthesize -effort high
@@ -73,4 +80,4 @@ report_cell_usage > $out_dir/cells_by_module.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate > $out_dir/estimate.txt
 report_design_area > $out_dir/area.txt
-write_netlist -flat -paths $out_dir/hoolock_fme.v
+write_netlist -flat -paths $out_dir/$top.v
