@@ -1,6 +1,23 @@
+# LEVELS
+# With no LEVEL the six-channel block is built flat. LEVEL names a level of the twelve-channel build, whose own
+# make file under flow/ sets the same variables for it.
+LEVEL ?=
+ifeq ($(LEVEL),)
+TOP = hoolock_fme
 FILE_LIST ?= rtl/files.f
 SYNTH_DIR ?= build/synth
 FLOW_DIR ?= build/flow
+FUNC_SDC = constraints/func.sdc
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/cts.tcl
+LEVEL_INPUTS =
+PICTURE = doc/layout.png
+PICTURE_STRAPS = M8,M9
+else
+include flow/$(LEVEL)/level.mk
+endif
+export FLOW_LEVEL := $(LEVEL)
 STAMPS = $(FLOW_DIR)/stamps
 CORNERS = ss tt ff
 SLVT_LIMIT = 25
@@ -13,14 +30,14 @@ include tools/verify.mk
 .PHONY: signoff handoff digests synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
 
-synth: $(SYNTH_DIR)/hoolock_fme.v
+synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb
 cts: $(FLOW_DIR)/3_cts.odb $(FLOW_DIR)/clock.txt $(FLOW_DIR)/vt_share.txt
 groute: $(FLOW_DIR)/4_groute.odb
 route: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final_clock.txt $(FLOW_DIR)/final_vt_share.txt
 gds: $(FLOW_DIR)/final.gds
-picture: doc/layout.png
+picture: $(PICTURE)
 
 # STAMPS
 # A stage runs again when the content of its inputs changes, not their dates: each stamp holds the sums of
@@ -33,16 +50,16 @@ endef
 
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(FILE_LIST) | while read f; do \
 	[ -z "$$f" ] && continue; if [ -f "$(dir $(FILE_LIST))$$f" ]; then echo "$(dir $(FILE_LIST))$$f"; else echo "$$f"; fi; done)
-FLOW_COMMON = flow/settings.tcl flow/libs.tcl constraints/func.sdc tools/tools.mk
+FLOW_COMMON = flow/settings.tcl flow/libs.tcl $(FUNC_SDC) tools/tools.mk $(LEVEL_INPUTS)
 
 $(STAMPS)/synth.sum: FORCE
-	$(call stamp,$@,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk constraints/func.sdc scripts/unit_cells.py)
-$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/hoolock_fme.v FORCE
-	$(call stamp,$@,$< flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$(FILE_LIST) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(FUNC_SDC) scripts/unit_cells.py $(SYNTH_INPUTS))
+$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$@,$< $(FLOORPLAN_SCRIPTS) $(FLOW_COMMON))
 $(STAMPS)/place.sum: $(FLOW_DIR)/1_floorplan.odb FORCE
-	$(call stamp,$@,$< flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$< $(PLACE_SCRIPTS) $(FLOW_COMMON))
 $(STAMPS)/cts.sum: $(FLOW_DIR)/2_place.odb FORCE
-	$(call stamp,$@,$< flow/cts.tcl flow/corner_slack.tcl flow/clock_report.tcl scripts/vt_share.py $(FLOW_COMMON))
+	$(call stamp,$@,$< $(CTS_SCRIPTS) flow/corner_slack.tcl flow/clock_report.tcl scripts/vt_share.py $(FLOW_COMMON))
 $(STAMPS)/groute.sum: $(FLOW_DIR)/3_cts.odb FORCE
 	$(call stamp,$@,$< flow/global_route.tcl flow/corner_slack.tcl $(FLOW_COMMON))
 $(STAMPS)/route.sum: $(FLOW_DIR)/4_groute.odb FORCE
@@ -53,7 +70,7 @@ $(STAMPS)/picture.sum: $(FLOW_DIR)/final.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/final.def scripts/layout_picture.py)
 
 # SYNTHESIS
-$(SYNTH_DIR)/hoolock_fme.v: $(STAMPS)/synth.sum
+$(SYNTH_DIR)/$(TOP).v: $(STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(FILE_LIST),$(SYNTH_DIR))
 	python3 scripts/unit_cells.py $@ > $(SYNTH_DIR)/cells_by_unit.txt
@@ -61,18 +78,18 @@ $(SYNTH_DIR)/hoolock_fme.v: $(STAMPS)/synth.sum
 
 # LAYOUT
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sum
-	FLOW_NETLIST=$(SYNTH_DIR)/hoolock_fme.v FLOW_OUT=$(FLOW_DIR)/1_floorplan \
-		$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+	FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_OUT=$(FLOW_DIR)/1_floorplan \
+		$(call layout,$(firstword $(FLOORPLAN_SCRIPTS)),$(FLOW_DIR)/floorplan.log)
 	@grep -h "^floorplan:\|^scan_swap:" $(FLOW_DIR)/floorplan.log
 
 $(FLOW_DIR)/2_place.odb: $(STAMPS)/place.sum
 	FLOW_IN=$(FLOW_DIR)/1_floorplan.odb FLOW_OUT=$(FLOW_DIR)/2_place \
-		$(call layout,flow/place.tcl,$(FLOW_DIR)/place.log)
+		$(call layout,$(firstword $(PLACE_SCRIPTS)),$(FLOW_DIR)/place.log)
 	@grep -h "^worst slack\|^tns" $(FLOW_DIR)/place.log
 
 $(FLOW_DIR)/3_cts.odb: $(STAMPS)/cts.sum
 	FLOW_IN=$(FLOW_DIR)/2_place.odb FLOW_OUT=$(FLOW_DIR)/3_cts \
-		$(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+		$(call layout,$(firstword $(CTS_SCRIPTS)),$(FLOW_DIR)/cts.log)
 	@grep -h "^slack \|^worst slack\|^tns" $(FLOW_DIR)/cts.log
 
 $(FLOW_DIR)/clock.txt: $(FLOW_DIR)/3_cts.odb
@@ -112,19 +129,19 @@ $(FLOW_DIR)/final_vt_share.txt: $(FLOW_DIR)/final.odb
 # GDS AND PICTURE
 # The fakeram masters have no layout, so they stay empty cells as in the platform's own flow.
 $(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top hoolock_fme \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FLOW_DIR)/final.def --top $(TOP) \
 		--tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) --allow-empty 'fakeram.*' $@ > $(FLOW_DIR)/gds.log 2>&1 \
+		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) $(BLOCK_GDS_OPTIONS) --allow-empty 'fakeram.*' $@ > $(FLOW_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/gds.log
 
 # The picture is drawn from the DEF, with the cells coloured by the unit that their names begin with. It leaves out
 # the signal wires, which would hide the units, and draws the supply straps faintly.
-doc/layout.png: $(STAMPS)/picture.sum
+$(PICTURE): $(STAMPS)/picture.sum
 	$(PYTHON_EXE) scripts/layout_picture.py --def $(FLOW_DIR)/final.def \
 		$(foreach vt,L R SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) --straps M8,M9 --width 800 $@
+		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) $(BLOCK_LEF_OPTIONS) --straps $(PICTURE_STRAPS) --width 800 $@
 
 # CHECKS
 check: $(FLOW_DIR)/2_place.odb

@@ -4,7 +4,7 @@ source flow/libs.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 set ::flow_test_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]

@@ -7,7 +7,7 @@ source flow/libs.tcl
 source flow/corner_slack.tcl
 read_db $::env(FLOW_IN)
 set ::flow_test_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
@@ -21,7 +21,7 @@ set sram_clocks {}
 set flop_clocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] && [lsearch -exact $macro_masters [$master getName]] >= 0} {
         set pin [$inst findITerm clk]
         set net [$pin getNet]
         set others 0
@@ -72,6 +72,8 @@ foreach {sram net_name} $sram_clocks {
     $buffer setPlacementStatus PLACED
     puts "cts: [$sram getName] hangs on [$parent getName] by [$buffer getName]"
 }
+# HARDENED BLOCKS
+if {[info exists block_clock_script]} { source $block_clock_script }
 global_connect
 detailed_placement
 
@@ -79,7 +81,7 @@ detailed_placement
 # The SDC is read again so that the port budgets count from the built tree. The slack here, before any repair,
 # is what the trial tree of earlier runs measured.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corner_slack tree

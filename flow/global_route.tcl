@@ -8,7 +8,7 @@ source flow/corner_slack.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 set ::flow_test_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_propagated_clock [all_clocks]
@@ -29,8 +29,7 @@ report_corner_slack routed
 # 12.9 ps of hold slack at FF in the flow with both corners loaded, 5.0 ps with the fast corner alone, and -1.8 ps
 # in sign-off's shift mode. The data inputs therefore keep a hold margin of their own, which repair meets only
 # where the slow corner's setup allows.
-set data_inputs [get_ports {rst_n win_tvalid win_tlast win_tuser win_tdata[*] mb_tvalid mb_tlast mb_tuser mb_tdata[*]
-    cmd_valid cmd_data[*] res_ready scan_in[*]}]
+set data_inputs [get_ports $hold_margin_ports]
 set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $data_inputs
 
 # REPAIR

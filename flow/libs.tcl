@@ -15,6 +15,9 @@ foreach corner $lib_corners {
             $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
     foreach macro $macro_masters { lappend files $lib_dir/$macro.lib }
+    if {[info exists block_views]} {
+        foreach view $block_views { lappend files [string map [list @CORNER@ $corner] $view] }
+    }
     foreach file $files {
         if {[llength $lib_corners] > 1} { read_liberty -corner $corner $file } else { read_liberty $file }
     }

@@ -5,7 +5,7 @@ set out $::env(FLOW_OUT)
 source flow/libs.tcl
 read_db $::env(FLOW_IN)
 set ::flow_test_free 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 
@@ -13,7 +13,7 @@ set_dont_use $dont_use
 # The lanes share the inverted broadcast bits, which draws their interpolation units (path A) into one spot in
 # the middle of the die, where M4 overflowed at global route. Routability-driven placement swells the cells where
 # routes crowd, and every cell of those units keeps a site free on each side.
-set_placement_padding -left 1 -right 1 -instances [get_cells g_lane*.u_path_a.*]
+if {$padded_cells ne ""} { set_placement_padding -left 1 -right 1 -instances [get_cells $padded_cells] }
 global_placement -timing_driven -routability_driven -density $place_density
 
 # SCAN CHAINS

@@ -1,3 +1,7 @@
+# LEVEL
+set design hoolock_fme
+set func_sdc constraints/func.sdc
+
 # PLATFORM
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -82,3 +86,11 @@ set setup_margin 5
 
 # FILL
 set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# PADDED CELLS AND PORT HOLD
+set padded_cells {g_lane*.u_path_a.*}
+set hold_margin_ports {rst_n win_tvalid win_tlast win_tuser win_tdata[*] mb_tvalid mb_tlast mb_tuser mb_tdata[*]
+    cmd_valid cmd_data[*] res_ready scan_in[*]}
+
+# Each level of the twelve-channel build sets its own values after these.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ne ""} { source flow/$::env(FLOW_LEVEL)/settings.tcl }
