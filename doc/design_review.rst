@@ -351,3 +351,82 @@ constraints or the layout.
      - a corrupted ``ties`` case and a cut window stream in both
        simulators (exit 1), and the scan and X tests' bad inputs
 
+
+Twelve-channel review
+---------------------
+
+The plan of the twelve-channel build was reviewed in the same way, by
+working concrete cases through it: the names that the testbench and the
+flow rely on, density against what release 1.0 routed, the quad's pins
+against its edges, the result path and the supply drop. The plan was
+changed as each fix says, and the specification's section on the
+twelve-channel build gives it as changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The testbench instantiates ``hoolock_fme dut``. A top renamed to
+       ``hoolock_fme12`` would not elaborate on the top's netlist, so gate
+       simulation, coverage, mutants and the power workload would fail at
+       both levels.
+     - serious
+     - The top's module stays ``hoolock_fme`` in both builds, and the
+       define ``HOOLOCK_FME12`` selects the derivative. The name
+       ``hoolock_fme12`` belongs to the level, its configuration, its design
+       file and its folders.
+     - the bench, gate simulation and mutants in the sign-off runs of the
+       top and the quad. The bench passes at both levels (15 of 15 items,
+       448 cycles an MB)
+   * - D2
+     - The quad and the stream column were planned denser than the
+       released design. Release 1.0 placed 17,141 um2 of cells in
+       31,974 um2 of free core (53.6%), and its lanes still crowded M6. A
+       quad at 70% before scan, tree and repair would reach about 81% after
+       the 16% growth that release 1.0 saw, and a 40 um stream column held
+       about 6,000 um2 in 7,400 um2 (81%).
+     - serious
+     - Every region is kept near the overall density of 56% of the free
+       core, and the quad near 57% of its own area. The stream logic sits
+       in the channels between the bank columns.
+     - placement density and global-route overflow of each level, the
+       layout pictures, and the floorplan check over both levels
+   * - D3
+     - The quad's pins did not fit its edges. An 82 um west edge holds
+       1,494 pins at every second track, and the plan put 2,059 there. A
+       taller quad leaves no room for two copies and the channel. Pins on
+       the north or south edge face the core boundary on one of two copies
+       of one LEF. Bests from a compare unit in the east would cross the
+       channel and run back east inside the quad.
+     - serious
+     - The west edge carries only the 1,320 broadcast bits. Results and
+       bests take the east edge (1,079), and the parameters, clock, resets
+       and scan the south edge. The south copy is mirrored, so both south
+       edges face the channel.
+     - the quad's pin plan in the floorplan check, and pin access at the
+       top's global and detailed route with no pin left without access
+   * - D4
+     - The result queue was moved 240 um from the result unit. The result
+       unit captures the queue's read straight into its output skid, and its
+       three-entry buffer covers a two-cycle read only. A repeater stage would need a deeper buffer and an RTL change
+       that the six-channel build does not share.
+     - moderate
+     - The result queue stays in the east strip beside the result unit.
+     - routed setup of the result path at the slow corner in flat timing
+   * - D5
+     - The quad's drop limit of 3% was the whole requirement, not a share.
+       The drops of the two levels add, so both levels could pass at 3%
+       while the quad's registers see more than 3% on a rail.
+     - moderate
+     - The specification gives each level its part (quad 1.0%, top 2.0%),
+       and a project script holds the sum to 3% on each rail. The sign-off
+       command cannot tighten the locked bar of 3% in the quad's
+       configuration, so that script holds each level to its part too.
+     - the project's drop script over both levels, and the sign-off drop
+       of each level at 3%

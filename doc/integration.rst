@@ -1,12 +1,14 @@
 Hoolock-FME integration notes
 =============================
 
-Hoolock-FME reaches the encoder top as one flat hard macro of 251.80 x
-158.49 um in ASAP7, with one clock (``core_clk``, 1.485 GHz, 673.4 ps) and
-twelve SRAMs inside. It takes window fill and current MB from the west,
-commands from the south, and sends results to mode decision on the east.
-These notes give what the top must provide and what it gets. The port
-behaviour is in the interface specification and the arithmetic in the
+Hoolock-FME reaches the encoder top as one hard macro in ASAP7, with one
+clock (``core_clk``, 1.485 GHz, 673.4 ps) and twelve SRAMs inside. It takes
+window fill and current MB from the west, commands from the south, and
+sends results to mode decision on the east. These notes give what the top
+must provide and what it gets, for the six-channel build of release 1.0.1,
+a flat macro of 251.80 x 158.49 um. The twelve-channel build is a second
+macro of the same name (section Which build a set of views belongs to). The
+port behaviour is in the interface specification and the arithmetic in the
 specification.
 
 Unless a line says otherwise, every figure comes from run r22 (RTL of commit
@@ -288,7 +290,8 @@ apart, and channels 12 to 15 are not used.
 With 4 lanes an MB takes 14 waves of 64 cycles, 896 cycles, as the
 testbench's ``workload`` run measured in the sign-off run on r22. At
 1.485 GHz that is 1.66 million MBs a second. A 1080i60 channel needs
-244,800, so the macro carries six channels. Twelve channels need 8 lanes.
+244,800, so the macro carries six channels. Twelve channels need 8 lanes,
+which the twelve-channel build has (448 cycles an MB in its ``workload`` run).
 
 Since commit 36f759c path B follows the standard's process at the four
 diagonal quarter positions too, so the engine's predictions follow the
@@ -434,6 +437,36 @@ The functional SDC references every port delay to the register clock pin
 arrives at 270.84 ps at SS (midway between early and late), the same as
 the mean register arrival. The SDCs of release 1.0 had chosen their
 reference before the wires were read, 3.6 ps before the mean at SS.
+
+Which build a set of views belongs to
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both builds hand off a macro named ``hoolock_fme`` with the same ports, so
+their views carry the same file and cell names (``hoolock_fme.gds``,
+``hoolock_fme.lef``, ``hoolock_fme_ss.lib`` and so on). The six-channel
+views come from ``make handoff`` of the flat build, from its routed
+database in ``build/flow`` and its sign-off run. The twelve-channel views
+will come from the level ``hoolock_fme12``, whose database is in
+``build/hoolock_fme12/flow``. Its GDS will have the two quads merged in, and
+its netlist will take the module ``hoolock_lane_quad`` from the quad's own
+netlist.
+
+==================  ======================================  ==========================================
+view                six-channel build                       twelve-channel build
+==================  ======================================  ==========================================
+folder              the flat build's (``build/flow``)        the level's (``build/hoolock_fme12``)
+LEF and DEF size    251.80 x 158.49 um                      larger, set by the level's floorplan
+netlist             one module, with the lanes' cells       instances ``u_quad_0`` and ``u_quad_1`` of
+                    under ``g_lane[0].u_lane`` to           ``hoolock_lane_quad``, and that module
+                    ``g_lane[3].u_lane``
+GDS                 no structure of the quad                the quad's structures, merged from its GDS
+sign-off report     ``name`` is ``hoolock_fme``             ``name`` is ``hoolock_fme12``
+==================  ======================================  ==========================================
+
+The ``top`` of both sign-off reports is ``hoolock_fme``. The timing views
+of the two builds have the same cell and pins and differ only in their
+figures, so a set of views should be kept and handed on under a folder that
+names its build. The netlist and the die size are the quickest checks.
 
 What these figures leave out
 ----------------------------

@@ -3,15 +3,20 @@ Hoolock-FME specification
 
 Hoolock-FME refines the integer-search winners of one macroblock (MB) at a
 time to quarter-sample precision for the twelve AVS+ 1080i channels of the
-encoder. It is one flat ASAP7 macro with one clock (``core_clk``, 1.485 GHz,
+encoder. It is an ASAP7 macro with one clock (``core_clk``, 1.485 GHz,
 673.4 ps) and twelve single-port SRAMs. For each MB it evaluates a fixed list
 of 54 candidates in ``LANES`` candidate lanes (planned 8, accepted 4 to 10),
 in waves of 64 cycles, and returns the best vector of every partition and
-mode to mode decision. The ports, beat formats and ordering rules are in the
+mode to mode decision. Two builds come from the same RTL. The six-channel
+build (release 1.0) is one flat macro with 4 lanes. The twelve-channel build
+has 8 lanes in two hardened blocks of four, and is described in section
+Twelve-channel build. The ports, beat formats and ordering rules are in the
 interface specification (Hoolock-FME interface specification). This document
 gives the arithmetic, the unit structure, the floorplan and the clocking.
 The RTL is frozen at commit 9e12f35. A later RTL change needs a reason from
-a report, a review or a failing test, written in its commit.
+a report, a review or a failing test, written in its commit. The
+twelve-channel build's RTL (the quad and the code under its define) came
+with commit ce77893 and leaves the six-channel build as it was.
 
 The arithmetic follows the luma interpolation, weighted prediction and
 symmetric-mode vector derivation of GB/T 20090.16, *Information technology,
@@ -36,7 +41,9 @@ We size the engine from the channel load.
   cycles under the budget. At 10 lanes 6 waves take 384 cycles, exactly the
   scaled budget of 480 x 8 / 10. At 4 lanes 14 waves take 896 cycles, which
   carries six channels.
-- The locked goal is ``cycles_per_mb * lanes`` at most 3,840.
+- The six-channel build has 4 lanes and the twelve-channel build 8.
+- The six-channel build's locked goal is ``cycles_per_mb * lanes`` at most
+  3,840.
 
 Candidates
 ----------
@@ -517,12 +524,14 @@ sums (six fields between a reference pair in coding order).
 Floorplan
 ---------
 
-The first synthesis corrected the plan's estimate of 85,000 cells. A lane
-takes about 12,000 cells and the units outside the lanes about 57,000, so
-8 lanes would need about 155,000 cells, past what the sign-off machine fits
-in one level. The engine is therefore built with 4 lanes, the bottom of the
-accepted range, and the planned size is about 105,000 cells at 4 lanes. The
-synthesis of run r21 gives 106,185 cells (29,773 registers):
+This section gives the six-channel build. The first synthesis corrected the
+plan's estimate of 85,000 cells. A lane takes about 12,000 cells and the
+units outside the lanes about 57,000, so 8 lanes would need about 155,000
+cells, past what the sign-off machine fits in one level. The six-channel
+build is therefore flat with 4 lanes, the bottom of the accepted range, and
+its planned size is about 105,000 cells. The twelve-channel build reaches 8
+lanes by splitting the engine over two levels (section Twelve-channel
+build). The synthesis of run r21 gives 106,185 cells (29,773 registers):
 
 ========================================  ========
 unit                                      cells
@@ -568,11 +577,12 @@ side the die is 39,908 um2, within the goal of 40,600 um2.
 Clocking
 --------
 
-One tree serves ``core_clk`` in both modes. A buffered trunk on the upper
-signal layers runs from the southwest pin toward the centre of the lane
-array, and a balanced tree spreads from there. The SRAM clock pins hang on
-the register tree. The targets are an insertion delay of at most 380 ps and
-a skew of at most 60 ps at every corner. The trunk alone is about 200 um.
+In the six-channel build one tree serves ``core_clk`` in both modes. A
+buffered trunk on the upper signal layers runs from the southwest pin
+toward the centre of the lane array, and a balanced tree spreads from
+there. The SRAM clock pins hang on the register tree. The targets are an
+insertion delay of at most 380 ps and a skew of at most 60 ps at every
+corner. The trunk alone is about 200 um.
 Clock gates (``hoolock_clock_gate``, the kit's ICG with its test enable on
 ``scan_en``) stop path B of single-direction candidates, abandoned and idle
 lanes, idle streams, the statistics dividers, and stand in for load enables
@@ -592,3 +602,215 @@ The grid has M1 and M2 rails, straps on the lower signal layers and a mesh
 on M8 and M9, whose straps are the block's supply pins. Static drop is held
 to 3% on each rail, with the macros at 2 mW for each 256 x 64 and 1 mW for
 each smaller one (estimates). Signals route on M1 to M7 only.
+
+Twelve-channel build
+--------------------
+
+The encoder has one engine for all twelve channels, and release 1.0 carries
+six of them at 4 lanes (896 cycles an MB). The twelve-channel build
+``hoolock_fme12`` builds the same engine with 8 lanes. An MB then takes
+seven waves of 64 cycles, 448 cycles against the 480 that twelve channels
+need, and the testbench's ``workload`` run measures exactly that
+(``FIGURE cycles_per_mb 448``, ``FIGURE lanes 8``) with the second broadcast
+stage in place. The function, the ports, the memories, the clock and every
+target are those of the six-channel block, which stays released and is
+built from the same RTL. The locked goals of the twelve-channel level are at
+most 480 cycles an MB and at least 8 lanes.
+
+Levels
+~~~~~~
+
+At 8 lanes the engine is about 164,000 cells, over the 110,000 that one
+sign-off level fits on the sign-off machine. The derivative is therefore a
+hierarchy. Two copies of the hardened block ``hoolock_lane_quad``, each with
+four lanes and the last broadcast stage, sit in a top of their own.
+
+=====================  =====================  =====  ====================================  ==================================
+level                  module                 lanes  lane instances                        design file and configuration
+=====================  =====================  =====  ====================================  ==================================
+six-channel block      ``hoolock_fme``        4      ``g_lane[0]`` to ``g_lane[3]``        ``design.json``,
+                                                                                           ``signoff/hoolock_fme.toml``
+``hoolock_lane_quad``  ``hoolock_lane_quad``  4      ``g_lane[0]`` to ``g_lane[3]``        ``designs/hoolock_lane_quad.json``,
+                                                                                           ``signoff/hoolock_lane_quad.toml``
+``hoolock_fme12``      ``hoolock_fme``        8      ``u_quad_0`` (lanes 0 to 3),          ``designs/hoolock_fme12.json``,
+                                                     ``u_quad_1`` (lanes 4 to 7)           ``signoff/hoolock_fme12.toml``
+=====================  =====================  =====  ====================================  ==================================
+
+The top's module is ``hoolock_fme`` in both builds, because the testbench
+instantiates it. The define ``HOOLOCK_FME12`` sets 8 lanes and two broadcast
+stages, and selects the two quads in place of the lanes. The first broadcast
+stage stays in the top and the second is registered at each quad's west
+pins. The name ``hoolock_fme12`` belongs to the level, its configuration,
+its design file and its folders. The quad has no testbench of its own. Its
+sign-off runs the engine's testbench through the top, with the quad as
+``dut.u_quad_0`` and ``dut.u_quad_1``.
+
+Without the define the RTL builds the six-channel block as before. Built
+from the current RTL, its routed netlist and DEF are those of release 1.0.1
+byte for byte, and its GDS has the same digest without the merge's dates.
+
+The first synthesis at the slow corner gives these sizes, by the synthesis
+tool's own estimate. The top is synthesized with the quads as boxes, so its
+figures leave out their cells.
+
+===========================  ========  =========  ==========  ===============
+level                        cells     registers  area (um2)  locked ceiling
+===========================  ========  =========  ==========  ===============
+``hoolock_lane_quad``        52,653    8,732      7,368       106,000 cells
+``hoolock_fme12`` top        58,871    23,316     17,495      120,000 cells
+two quads and the top        164,177   40,780     32,231
+===========================  ========  =========  ==========  ===============
+
+The top's area holds the twelve SRAMs at the 6,880 um2 of their timing
+views. Their outlines take 7,052 um2 in the floorplan. The counts by unit
+are in the sizing notes (Sizing: lane count and cell counts, section Two
+levels at 8 lanes).
+
+Quad ports
+~~~~~~~~~~
+
+The quad's pins lie on its west, east and south edges, and every output
+leaves a flip-flop.
+
+==========================  =====  =========  =====  ==============================================
+port                        bits   direction  edge   inside the quad
+==========================  =====  =========  =====  ==============================================
+``beat_valid``              1      in         west   registered at the pin (second broadcast stage)
+``beat_first``              1      in         west   registered at the pin
+``beat_t[5:0]``             6      in         west   registered at the pin
+``patch0`` to ``patch3``    1,280  in         west   320 bits a field, registered at the pin
+``cur[31:0]``               32     in         west   registered at the pin
+``result_valid[3:0]``       4      out        east   one a lane, from a flip-flop
+``result_live[3:0]``        4      out        east   one a lane, from a flip-flop
+``result_cost[611:0]``      612    out        east   nine totals of 17 bits a lane, from flip-flops
+``best[458:0]``             459    in         east   the 27 records of 17 bits, into each lane's
+                                                     best register through its capture gate
+``param[279:0]``            280    in         south  70 bits a lane, captured by each lane at the
+                                                     first beat of a wave
+``clk``                     1      in         south  root of the quad's own tree, at the middle of
+                                                     the edge
+``rst[3:0]``                4      in         south  one synchronous reset a lane, from the top's
+                                                     registered reset fan-out
+``scan_en``                 1      in         south  scan enable and the clock gates' test enable
+``scan_in[7:0]``            8      in         south  starts of the quad's eight chains
+``scan_out[7:0]``           8      out        south  ends of the eight chains
+==========================  =====  =========  =====  ==============================================
+
+The west edge takes 1,320 bits, the east edge 1,079 and the south edge 302,
+2,701 in all.
+
+Boundary budgets
+~~~~~~~~~~~~~~~~
+
+The quad's functional constraints (``constraints/quad_func.sdc``) give each
+port group a share of the 673.4 ps period outside the quad. The shares count
+from the mean clock arrival at the quad's registers, as the sign-off command
+takes port budgets, and setup keeps 20 ps of uncertainty.
+
+==============================================  ======  ============  ===========
+ports                                           kind    outside (ps)  inside (ps)
+==============================================  ======  ============  ===========
+``beat_*``, ``patch0`` to ``patch3``, ``cur``   input   400           253
+``best``, ``param``                             input   250           403
+``rst``                                         input   300           353
+``result_*``                                    output  300           353
+``scan_in``, ``scan_out``                       both    202           451
+==============================================  ======  ============  ===========
+
+- The broadcast starts at the top's first-stage register, with about 50 ps
+  of clock-to-output, and runs up to about 100 um of wire with repeaters to
+  the quad's west edge. We give that 400 ps, which leaves the quad
+  673.4 - 400 - 20 = 253 ps from the pin to its register, a buffer and a
+  short wire.
+- The bests and the lane parameters leave registers of the compare unit and
+  the candidate generator, which are placed beside the quad's east and south
+  edges. They need 250 ps outside, and the quad keeps about 400 ps for the
+  fan-out into four lanes.
+- The lane resets come from the top's registered reset fan-out in 300 ps.
+- The top takes 300 ps of output delay on the results, and the quad's
+  result flip-flops and their wires to the east pins take the rest.
+- The scan ports carry no data in functional mode and take 30% of the
+  period. In shift mode every port has 30% of the 10 ns period, in and out.
+
+These budgets serve the quad's own sign-off run. The project's flat timing
+across the levels judges every boundary path as one path.
+
+Clock plan
+~~~~~~~~~~
+
+One clock, ``core_clk``, enters at the top's southwest corner. Each quad has
+its own tree from its ``clk`` pin at the middle of its south edge, and its
+timing view carries that tree's insertion. The top's tree reaches each
+quad's ``clk`` pin earlier than its own registers by the quad's insertion.
+Every sink of both levels (about 41,000 registers and the twelve SRAM clock
+pins) must then stay within 380 ps of insertion and 60 ps of skew at every
+corner.
+
+The sign-off command counts the registers of one level only, so these
+figures are measured by the project's own flat timing. It reads the
+netlists of both levels and each copy's SPEF under its instance path. Hold
+inside a block was 4 to 6 ps worse in flat timing than in the block alone
+on this kit, so the quad's own hold repair keeps that margin.
+
+Supply drop
+~~~~~~~~~~~
+
+The static drops of the two levels add, so the 3% on each rail is shared.
+The quad's own drop may take at most 1.0%, and the top's drop, at the
+quad's supply pins and elsewhere, at most 2.0%.
+
+The sign-off command cannot hold the quad to its part. The locked limits
+set ``ir_drop_pct = 3.0``, and the command refuses a configuration that sets
+the same key again, so it judges both levels at 3%. A project script holds
+the sum of the top's drop at each quad's supply pins and the quad's own drop
+to 3% on each rail, and each level to its part.
+
+Pin plan
+~~~~~~~~
+
+The quad is about 175 um wide and at most 79 um tall, so two copies and a
+channel of about 21 um fit the top's core height of about 181 um.
+
+- The 79 um west edge holds about 1,420 pins at every second track (about
+  820 on M4 and 600 on M6), and the broadcast takes 1,320 of them.
+- The east edge takes the 1,079 result and best bits, and the south edge the
+  other 302.
+- ``u_quad_0`` is placed north of the channel. ``u_quad_1`` is placed south
+  of it and mirrored about the x axis, so both copies turn their south edge
+  to the channel. The north edge, which faces the core boundary, has no
+  pins.
+
+Scan plan
+~~~~~~~~~
+
+Both levels are full scan. The quad's flip-flops are swapped for their scan
+twins after its floorplan and stitched by location into 8 chains after
+global placement, with the chain ends on its south edge. At the top the 16
+chains start and end at the top's north pins. Chain k passes through chain
+k of ``u_quad_0`` for k below 8, and through chain k - 8 of ``u_quad_1``
+otherwise. The scan shift test runs through the netlists of both levels.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top's core is sized from the cells of both levels and the twelve SRAMs
+at 62% and 1.6:1. From the first synthesis that is 2 x 7,368 um2 of quad
+cells, 10,615 um2 of the top's own cells and 7,052 um2 of SRAM outlines,
+32,404 um2 in 52,264 um2, so the core is about 289 x 181 um. The cells of
+both levels take 25,351 um2 of the 45,212 um2 left free by the SRAMs, 56%.
+Every region is kept near that density, and the quad's cells near 57% of
+its own area.
+
+- West, about 75 um: the window banks and the current-MB buffers, with the
+  stream, statistics and first broadcast logic in the channels between the
+  bank columns.
+- Middle: the two quads, north and south, with the channel of about 21 um
+  between them for the candidate generator and the scheduler.
+- East, about 36 um: the compare unit, the result unit, the result queue
+  and the ``res_`` pins.
+- South edge: the command decoder at the ``cmd_`` pins.
+- The statistics unit is placed in one region beside its table and the
+  ``mb_`` pins.
+
+The floorplan check measures the utilization over both levels, because the
+sign-off figure counts each quad as one whole macro.

@@ -122,8 +122,9 @@ What rests on estimates or was not run, as in release 1.0:
   DRC and LVS take the macros as black boxes,
 - the DRC deck ran on 84 of the die's 416 windows, and 54,144 markers in rules that
   stock blocks also break are not judged,
-- the RTL equivalence check rests 947 of 90,059 compare points on
-  20,000 random cycles, and every equivalence
+- the RTL equivalence check rests some of its 90,059 compare points on
+  20,000 random cycles, and the count moves between runs of one layout
+  (947 in release 1.0's run, 690 in the clean run of 6ea4b90), and every equivalence
   check compares with `scan_en` and `test_mode` low,
 - no capture mode of the scan test is timed, and glitch power is left out,
 - the read-backs use minimal tops with no wires of their own, and the top's
