@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 }
 
 # TREE
-clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers -max_skew $cts_max_skew
+clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_options
 
 # Each SRAM gets a buffer of its own beside its clock pin, driven from the level above the nearest leaf, so that
 # its pin load stays off the registers of that leaf.

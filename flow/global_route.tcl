@@ -38,6 +38,7 @@ set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $data_inputs
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[info exists vt_recovery_script]} { source $vt_recovery_script }
 detailed_placement
 check_placement
 global_route -congestion_report_file $out.congestion.rpt -verbose

@@ -17,14 +17,23 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 # The view is timed on the sign-off extraction of this corner, which is also the SPEF handed off. The flow's own
 # extraction leaves the via resistance to a guess and couples less, and put the clock 10 ps early at SS.
-set spef $out_dir/hoolock_fme_$corner.spef
-file copy -force $::env(FLOW_SPEF) $spef
-read_spef $spef
+# A level's views are first written before its sign-off run, on the flow's extraction or, for the early views of
+# a placed database, on estimated wires.
+if {[info exists ::env(FLOW_SPEF)] && $::env(FLOW_SPEF) ne ""} {
+    set spef $out_dir/${design}_$corner.spef
+    file copy -force $::env(FLOW_SPEF) $spef
+    read_spef $spef
+} elseif {[info exists ::env(FLOW_ESTIMATE)]} {
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 
 # TIMING VIEW
 # One corner a session, since a session with several loaded gives every view the slow clock-to-output.
-set lib_file $out_dir/hoolock_fme_$corner.lib
-write_timing_model -library_name hoolock_fme_$corner $lib_file
+set lib_file $out_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $lib_file
 
 # The model carries no leakage, so the corner's total is added to the cell in the file's own unit.
 set leakage [lindex [sta::design_power [sta::cmd_corner]] 2]
@@ -33,8 +42,8 @@ set text [read $fh]
 close $fh
 if {![regexp {leakage_power_unit : 1(\w?)W} $text -> prefix]} { error "handoff: no leakage_power_unit in $lib_file" }
 set scale [dict get {"" 1 m 1e3 u 1e6 n 1e9 p 1e12 f 1e15} $prefix]
-set at [string first {cell ("hoolock_fme")} $text]
-if {$at < 0} { error "handoff: no cell hoolock_fme in $lib_file" }
+set at [string first "cell (\"$design\")" $text]
+if {$at < 0} { error "handoff: no cell $design in $lib_file" }
 set at [string first "\{" $text $at]
 set leakage_line "\n    cell_leakage_power : [format %.1f [expr {$leakage * $scale}]];"
 set text [string range $text 0 $at]$leakage_line[string range $text $at+1 end]
@@ -48,7 +57,7 @@ puts "handoff: $corner leakage [format %.3e $leakage] W"
 # the spacing that wide metal needs around it (72 nm on M4 to M7), since the top's router takes the blockage as
 # wide metal. With the minimum spacing it left spacing errors at every pin it reached.
 if {$corner eq $setup_corner} {
-    set lef_file $out_dir/hoolock_fme.lef
+    set lef_file $out_dir/$design.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
 
     set block [ord::get_db_block]

@@ -14,7 +14,7 @@ set_dont_use $dont_use
 # the middle of the die, where M4 overflowed at global route. Routability-driven placement swells the cells where
 # routes crowd, and every cell of those units keeps a site free on each side.
 if {$padded_cells ne ""} { set_placement_padding -left 1 -right 1 -instances [get_cells $padded_cells] }
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_options
 
 # SCAN CHAINS
 source flow/scan_stitch.tcl
@@ -27,7 +27,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # PORT BUFFERS AND REPAIR
-buffer_ports
+buffer_ports {*}$port_buffer_options
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design

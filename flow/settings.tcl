@@ -55,6 +55,7 @@ set macro_m5_strap {0.312 2.7 0.54}
 
 # SCAN
 set scan_chains 16
+set scan_edge north
 set sync_pattern {*sync.*}
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
 set scan_mux_master AO22x1_ASAP7_75t_L
@@ -62,6 +63,8 @@ set scan_inverter INVx2_ASAP7_75t_L
 
 # PLACEMENT
 set place_density 0.70
+set place_options {}
+set port_buffer_options {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFH*x4* SDFL*x4*}
 
 # CLOCK TREE
@@ -70,6 +73,7 @@ set cts_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root BUFx24_ASAP7_75t_SL
 set cts_sram_buffer BUFx4_ASAP7_75t_SL
 set cts_max_skew 40
+set cts_options {}
 set clock_wire_layer M5
 set latency_limit 380
 set skew_limit 60

@@ -202,14 +202,21 @@ def main():
             return 1
         boxes.append(box)
         owners.append(owner)
-    if not macros or not boxes:
-        print(f"layout_picture: no macros or no standard cells in {args.def_file}")
+    # The lane quad has no macros, so only a missing cell stops the picture.
+    if not boxes:
+        print(f"layout_picture: no standard cells in {args.def_file}")
         return 1
 
+    macro_owners = [next((index for index, pattern in enumerate(patterns) if pattern.match(name)), neutral)
+                    for name, _ in macros]
+
     # PICTURE FRAME
+    # The legend names the units that the layout holds.
     scale = die.width() / (args.width - 16)
     margin = 8 * scale
-    entries = [(label, colour) for label, colour, _ in UNITS] + [NEUTRAL, ("supply straps " + args.straps.replace(",", ", "), None)]
+    present = set(owners) | set(macro_owners)
+    entries = [(label, colour) for index, (label, colour, _) in enumerate(UNITS) if index in present]
+    entries += [NEUTRAL, ("supply straps " + args.straps.replace(",", ", "), None)]
     legend_columns = 4
     legend_rows = -(-len(entries) // legend_columns)
     legend_height = (legend_rows * 16 + 8) * scale
@@ -252,8 +259,6 @@ def main():
         return image[bottom:max(top, bottom + 1), left:max(right, left + 1)]
 
     # MACROS
-    macro_owners = [next((index for index, pattern in enumerate(patterns) if pattern.match(name)), neutral)
-                    for name, _ in macros]
     for (_, box), owner in zip(macros, macro_owners):
         pixels(db.DBox(*box))[...] = palette[owner] * MACRO_TINT + background * (1 - MACRO_TINT)
 
