@@ -11,52 +11,68 @@ PIN_SIDES = [
     (("res_",), "east"),
     (("scan_", "test_mode"), "north"),
 ]
+QUAD_PIN_SIDES = [
+    (("beat_", "patch", "cur"), "west"),
+    (("result_", "best"), "east"),
+    (("clk", "rst", "param", "scan_"), "south"),
+]
+# north to south: the quads' south edges face the channel between them
+QUAD_ROWS = (("u_quad_0", "N"), ("u_quad_1", "FS"))
+QUAD_LANES = 4
+# The seed placement holds each lane in its strip and the free placement after it lets some 13% of the cells cross
+# into the next strip, so most, not all, of a lane's cells must lie in its own.
+STRIP_SHARE = 0.8
+LANE_CELL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 FOLLOW_THROUGH = ("BUF", "HB", "INV", "CKINV")
 UTILIZATION_TOLERANCE = 0.01
 ASPECT_TOLERANCE = 0.02
 SIGNAL_LAYERS = ["M%d" % index for index in range(1, 8)]
 
 
-def read_settings(path):
-    """Plain 'set name value' lines of the flow's settings."""
+def read_settings(paths):
+    """Plain 'set name value' lines of the flow's settings; a later file overrides an earlier one."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                value = match.group(2)
-                if value.startswith("{") and value.endswith("}"):
-                    value = value[1:-1]
-                settings[match.group(1)] = value
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    value = match.group(2)
+                    if value.startswith("{") and value.endswith("}"):
+                        value = value[1:-1]
+                    settings[match.group(1)] = value
     return settings
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "die": None, "units": 1000, "name": None,
+              "wire_layers": set(), "supply_wire_layers": set()}
     section = None
-    entry = ""
+    entry = []
     with open(path) as handle:
         for line in handle:
             stripped = line.strip()
             if section is None:
-                if stripped.startswith("UNITS DISTANCE MICRONS"):
+                if stripped.startswith("DESIGN "):
+                    design["name"] = stripped.split()[1]
+                elif stripped.startswith("UNITS DISTANCE MICRONS"):
                     design["units"] = int(stripped.split()[3])
                 elif stripped.startswith("DIEAREA"):
                     numbers = [int(value) for value in re.findall(r"-?\d+", stripped)]
                     design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
                 elif stripped.startswith("ROW "):
                     design["rows"].append(stripped)
-                elif re.match(r"(COMPONENTS|PINS|NETS) \d+", stripped):
+                elif re.match(r"(COMPONENTS|PINS|NETS|SPECIALNETS) \d+", stripped):
                     section = stripped.split()[0]
                 continue
             if stripped.startswith("END " + section):
                 section = None
                 continue
-            entry += " " + stripped
+            entry.append(stripped)
             if not stripped.endswith(";"):
                 continue
-            parse_entry(design, section, entry.strip())
-            entry = ""
+            parse_entry(design, section, " ".join(entry))
+            entry = []
     return design
 
 
@@ -85,6 +101,9 @@ def parse_entry(design, section, entry):
         name = re.match(r"-\s+(\S+)", entry).group(1)
         body = entry.split("+")[0]
         design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", body)
+        design["wire_layers"].update(re.findall(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\w+)", entry))
+    elif section == "SPECIALNETS":
+        design["supply_wire_layers"].update(re.findall(r"(?:ROUTED|FIXED|COVER|NEW|RECT|POLYGON)\s+(\w+)", entry))
 
 
 def read_lef_sizes(paths):
@@ -137,24 +156,34 @@ class Checker:
             self.failures += 1
 
 
-def check_outline(check, design, settings, synth_area):
+def core_of(design, settings):
+    units = design["units"]
+    margin = float(settings["core_margin"])
+    die = [value / units for value in design["die"]]
+    return die, (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+
+
+def check_outline(check, design, settings, synth_area, block_cells=None):
+    """At a top the cells of every hardened block count at their own synthesized area, not as macros."""
     units = design["units"]
     margin = float(settings["core_margin"])
     die = [value / units for value in design["die"]]
     core_width = die[2] - die[0] - 2 * margin
     core_height = die[3] - die[1] - 2 * margin
-    utilization = synth_area / (core_width * core_height)
+    utilization = (synth_area + sum((block_cells or {}).values())) / (core_width * core_height)
     target = float(settings["utilization"])
+    within = f", with the cells of {' and '.join(sorted(block_cells))}" if block_cells else ""
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"utilization {utilization:.3f} of the synthesized area against {target:.2f}")
+                 f"utilization {utilization:.3f} of the synthesized area{within} against {target:.2f}")
     aspect = core_width / core_height
     check.expect(abs(aspect - float(settings["aspect"])) <= ASPECT_TOLERANCE,
                  f"aspect {aspect:.3f} against {settings['aspect']}")
     return die, (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
 
-def check_macros(check, design, settings, sizes, core):
+def check_macros(check, design, settings, sizes, core, block_boxes=None):
     units = design["units"]
+    block_boxes = block_boxes or {}
     halo = float(settings["macro_halo"])
     macros = {name: component for name, component in design["components"].items()
               if component["master"] in sizes and component["master"].startswith("fakeram")}
@@ -181,7 +210,7 @@ def check_macros(check, design, settings, sizes, core):
             check.expect(False, f"{name} orientation {component['place'][2]} keeps its pins on a vertical edge")
             continue
         facing = channel[0] >= core[0] - 1e-3 and channel[2] <= core[2] + 1e-3 and not any(
-            overlaps(channel, other) for other_name, other in boxes.items() if other_name != name)
+            overlaps(channel, other) for other_name, other in {**boxes, **block_boxes}.items() if other_name != name)
         check.expect(facing, f"{name} ({component['place'][2]}) faces a channel with its pins on the {side}")
     # keep-outs: no standard cell within a macro's halo
     inside_halo = []
@@ -191,13 +220,74 @@ def check_macros(check, design, settings, sizes, core):
         x, y = component["place"][0] / units, component["place"][1] / units
         width, height = sizes[component["master"]]
         cell = (x, y, x + width, y + height)
-        for box in boxes.values():
-            keep_out = (box[0] - halo + 1e-3, box[1] - halo + 1e-3, box[2] + halo - 1e-3, box[3] + halo - 1e-3)
-            if overlaps(cell, keep_out):
-                inside_halo.append(name)
-                break
+        keep_outs = [(box[0] - halo + 1e-3, box[1] - halo + 1e-3, box[2] + halo - 1e-3, box[3] + halo - 1e-3)
+                     for box in boxes.values()]
+        keep_outs += [(box[0] + 1e-3, box[1] + 1e-3, box[2] - 1e-3, box[3] - 1e-3) for box in block_boxes.values()]
+        if any(overlaps(cell, keep_out) for keep_out in keep_outs):
+            inside_halo.append(name)
     check.expect(not inside_halo, f"{len(inside_halo)} cells inside a macro keep-out" +
                  (f" (first {inside_halo[0]})" if inside_halo else ""))
+    return boxes
+
+
+def check_blocks(check, design, block_sizes, core, sram_boxes, halo=None):
+    """The two quads, u_quad_0 north in R0 and u_quad_1 south in MX, so that both south edges face the channel."""
+    units = design["units"]
+    placed = {name: component for name, component in design["components"].items()
+              if component["master"] in block_sizes}
+    wanted = [name for name, _ in QUAD_ROWS]
+    check.expect(sorted(placed) == sorted(wanted), f"{len(placed)} quads placed ({', '.join(sorted(placed))})")
+    boxes = {}
+    for name, orient in QUAD_ROWS:
+        component = placed.get(name)
+        if component is None or component["place"] is None:
+            check.expect(False, f"{name} is placed")
+            continue
+        box = macro_box(component, block_sizes[component["master"]], units)
+        boxes[name] = box
+        check.expect(component["place"][2] == orient, f"{name} in {component['place'][2]}, wanted {orient}")
+        if halo is not None:
+            check.expect(component["halo"] is not None and min(component["halo"]) >= round(halo * units) - 1,
+                         f"{name} has a halo of {halo} um")
+        inside = box[0] >= core[0] - 1e-3 and box[1] >= core[1] - 1e-3 and box[2] <= core[2] + 1e-3 and \
+            box[3] <= core[3] + 1e-3
+        check.expect(inside, f"{name} inside the core")
+        check.expect(not any(overlaps(box, other) for other in sram_boxes.values()), f"{name} clear of the SRAMs")
+    if len(boxes) == 2:
+        north, south = (boxes[name] for name, _ in QUAD_ROWS)
+        channel = (max(north[0], south[0]), south[3], min(north[2], south[2]), north[1])
+        open_channel = channel[3] > channel[1] and channel[2] > channel[0] and \
+            not any(overlaps(channel, other) for other in sram_boxes.values())
+        check.expect(open_channel, f"{wanted[0]} north of {wanted[1]}, south edges {channel[3] - channel[1]:.2f} um "
+                     f"apart across an open channel")
+    return boxes
+
+
+def check_lanes(check, design, sizes, core):
+    """Each lane of the quad in its own quarter of the rows, lane 0 at the south, across most of the core's width."""
+    units = design["units"]
+    strip = (core[3] - core[1]) / QUAD_LANES
+    places = {}
+    for name, component in design["components"].items():
+        match = LANE_CELL.match(name)
+        if match and component["place"] is not None and component["master"] in sizes:
+            x, y = component["place"][0] / units, component["place"][1] / units
+            width, height = sizes[component["master"]]
+            places.setdefault(int(match.group(1)), []).append((x, y + height / 2, x + width))
+    check.expect(sorted(places) == list(range(QUAD_LANES)), f"cells of {len(places)} lanes of {QUAD_LANES} placed")
+    shares = []
+    narrow = []
+    for lane in sorted(places):
+        low = core[1] + lane * strip
+        inside = sum(1 for _, middle, _ in places[lane] if low <= middle < low + strip)
+        shares.append(inside / len(places[lane]))
+        if max(right for _, _, right in places[lane]) - min(left for left, _, _ in places[lane]) < 0.5 * (core[2] - core[0]):
+            narrow.append(lane)
+    check.expect(len(shares) == QUAD_LANES and min(shares) >= STRIP_SHARE,
+                 f"lanes in strips from the south, {', '.join(f'{share:.1%}' for share in shares)} of their cells "
+                 f"in their own strip of {strip:.2f} um, against {STRIP_SHARE:.0%}")
+    check.expect(bool(shares) and not narrow, "each lane's cells span half the core's width or more" +
+                 (f" (not lane {narrow[0]})" if narrow else ""))
 
 
 def side_of(xy, die, units, tolerance=0.5):
@@ -214,7 +304,7 @@ def side_of(xy, die, units, tolerance=0.5):
     return sides
 
 
-def check_pins(check, design, settings, die):
+def check_pins(check, design, settings, die, plan=PIN_SIDES):
     units = design["units"]
     corner_span = float(settings["corner_span"]) + float(settings["core_margin"])
     misplaced = []
@@ -225,7 +315,7 @@ def check_pins(check, design, settings, die):
         if not signal:
             continue
         port = name.split("[")[0]
-        wanted = next((side for prefixes, side in PIN_SIDES if port.startswith(prefixes) or port in prefixes), None)
+        wanted = next((side for prefixes, side in plan if port.startswith(prefixes) or port in prefixes), None)
         if wanted is None:
             misplaced.append(f"{name} (no interface)")
             continue
@@ -253,10 +343,27 @@ def check_pins(check, design, settings, die):
                  f"supply pins on {' and '.join(sorted(wanted_layers))} only ({len(supply)} shapes)")
 
 
-def check_settings(check, settings):
+def check_settings(check, settings, block=False):
     check.expect(settings.get("min_layer") in SIGNAL_LAYERS and settings.get("max_layer") == "M7",
                  f"signal routing from {settings.get('min_layer')} to {settings.get('max_layer')}, within M1 to M7")
-    check.expect(settings.get("supply_layers", "").split() == ["M8", "M9"], "M8 and M9 carry power only")
+    if block:
+        # The top's M8 and M9 mesh runs over a hardened block, so the block keeps all of its own metal below.
+        supply = settings.get("supply_layers", "").split()
+        check.expect(bool(supply) and set(supply) <= set(SIGNAL_LAYERS),
+                     f"supply pins of the block on {' and '.join(supply) or 'no layer'}, nothing on M8 or M9")
+    else:
+        check.expect(settings.get("supply_layers", "").split() == ["M8", "M9"], "M8 and M9 carry power only")
+
+
+def check_wires(check, design, block=False):
+    """Routed wires, where the DEF has them: signals on M1 to M7, and a block's supply below M8."""
+    if design["wire_layers"]:
+        outside = sorted(design["wire_layers"] - set(SIGNAL_LAYERS))
+        check.expect(not outside, "routed signal wires on M1 to M7" + (": also " + ", ".join(outside) if outside else ""))
+    if block and design["supply_wire_layers"]:
+        outside = sorted(design["supply_wire_layers"] - set(SIGNAL_LAYERS))
+        check.expect(not outside, "supply wires of the block on M1 to M7" +
+                     (": also " + ", ".join(outside) if outside else ""))
 
 
 def scan_input(design, instance, pin):
@@ -288,23 +395,16 @@ def data_readers(design, connections, flop):
     return readers
 
 
-def check_chains(check, design, settings):
+def trace_chains(design, chains, sync_pattern="", blocks=None):
+    """Follow chain i from scan_in[i] to scan_out[i]. A chain may pass through a hardened block, whose chains are
+    given by instance as their lengths; it then counts as the pair (instance, chain)."""
+    blocks = blocks or {}
     connections = {}
     for net, pins in design["nets"].items():
         for instance, pin in pins:
             connections.setdefault((instance, pin), []).append(net)
-    stitched = [instance for (instance, pin) in connections if pin == "SI"]
-    if not stitched:
-        print("note  no scan chains stitched yet")
-        return
     nets = design["nets"]
-    chains = int(settings["scan_chains"])
-    sync_pattern = settings.get("sync_pattern", "").replace(".", r"\.").replace("*", ".*")
-    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")
-             or (name + "_scan_mux") in design["components"]}
-    seen = set()
-    lengths = []
-    problems = []
+    found = {"stitched": any(pin == "SI" for (_, pin) in connections), "chains": [], "lengths": [], "problems": []}
     for index in range(chains):
         start = f"scan_in[{index}]"
         end = f"scan_out[{index}]"
@@ -326,38 +426,124 @@ def check_chains(check, design, settings):
                 flop = scan_input(design, instance, pin)
                 if flop:
                     steps.append(flop)
+                elif instance in blocks and pin.startswith("scan_in["):
+                    steps.append((instance, int(pin[len("scan_in["):-1])))
                 elif pin == "A" and design["components"].get(instance, {}).get("master", "").startswith(FOLLOW_THROUGH):
                     frontier.extend(connections.get((instance, "Y"), []))
             if len(steps) > 1:
-                problems.append(f"chain {index} forks at {net}")
+                found["problems"].append(f"chain {index} forks at {net}")
                 break
             if steps:
-                flop = steps[0]
-                chain.append(flop)
-                frontier = list(connections.get((flop, "QN"), []))
+                step = steps[0]
+                chain.append(step)
+                if isinstance(step, tuple):
+                    frontier = list(connections.get((step[0], f"scan_out[{step[1]}]"), []))
+                else:
+                    frontier = list(connections.get((step, "QN"), []))
         if not finished:
-            problems.append(f"chain {index} does not reach {end}")
+            found["problems"].append(f"chain {index} does not reach {end}")
+        found["chains"].append(chain)
+        found["lengths"].append(sum(blocks[step[0]][step[1]] if isinstance(step, tuple) else 1 for step in chain))
+        last = chain[-1] if chain and not isinstance(chain[-1], tuple) else None
+        if last and sync_pattern and re.fullmatch(sync_pattern, last):
+            if any(re.fullmatch(sync_pattern, reader) for reader in data_readers(design, connections, last)):
+                found["problems"].append(f"chain {index} ends on the first stage {last}")
+    return found
+
+
+def check_chains(check, design, settings, blocks=None):
+    chains = int(settings["scan_chains"])
+    sync_pattern = settings.get("sync_pattern", "").replace(".", r"\.").replace("*", ".*")
+    found = trace_chains(design, chains, sync_pattern, blocks)
+    if not found["stitched"]:
+        print("note  no scan chains stitched yet")
+        return
+    flops = {name for name, component in design["components"].items() if component["master"].startswith("SDF")
+             or (name + "_scan_mux") in design["components"]}
+    problems = found["problems"]
+    seen = set()
+    for index, chain in enumerate(found["chains"]):
         seen.update(chain)
-        lengths.append(len(chain))
-        if chain and sync_pattern and re.fullmatch(sync_pattern, chain[-1]):
-            if any(re.fullmatch(sync_pattern, reader) for reader in data_readers(design, connections, chain[-1])):
-                problems.append(f"chain {index} ends on the first stage {chain[-1]}")
-    check.expect(not problems, f"{chains} chains from scan_in[i] to scan_out[i]" + (": " + "; ".join(problems[:4]) if problems else ""))
+        if blocks:
+            # chain k passes through chain k % n of the (k // n)th quad, north first
+            per_block = len(blocks[QUAD_ROWS[0][0]]) if QUAD_ROWS[0][0] in blocks else 1
+            row = index // per_block
+            wanted = [(QUAD_ROWS[row][0], index % per_block)] if row < len(QUAD_ROWS) else []
+            passes = [step for step in chain if isinstance(step, tuple)]
+            if passes != wanted:
+                problems.append(f"chain {index} passes through {passes or 'no quad'}, not {wanted or 'a quad'}")
+    within = " through the quads' chains" if blocks else ""
+    check.expect(not problems, f"{chains} chains from scan_in[i] to scan_out[i]{within}" +
+                 (": " + "; ".join(problems[:4]) if problems else ""))
     missing = flops - seen
-    check.expect(not missing, f"{len(seen)} of {len(flops)} flops on a chain" + (f" (first missing {sorted(missing)[0]})" if missing else ""))
+    on_chain = len(seen & flops)
+    check.expect(not missing, f"{on_chain} of {len(flops)} flops on a chain" +
+                 (f" (first missing {sorted(missing)[0]})" if missing else ""))
+    lengths = found["lengths"]
     if lengths:
         check.expect(max(lengths) - min(lengths) <= max(2, max(lengths) // 50),
-                     f"chain lengths {min(lengths)} to {max(lengths)}")
+                     f"chain lengths {min(lengths)} to {max(lengths)}" + (", the quads' flops counted" if blocks else ""))
+
+
+def read_block(path):
+    """A hardened block's outline and the lengths of its chains, from its own placed DEF."""
+    design = read_def(path)
+    units = design["units"]
+    die = design["die"]
+    count = sum(1 for name in design["pins"] if name.startswith("scan_in["))
+    found = trace_chains(design, count)
+    if found["problems"] or not count:
+        raise ValueError(f"{path}: chains of {design['name']} unreadable ({'; '.join(found['problems'][:2]) or 'none'})")
+    return design["name"], ((die[2] - die[0]) / units, (die[3] - die[1]) / units), found["lengths"]
+
+
+def read_cell_report(path, masters):
+    """The area that the top's own cell report gives each of the masters."""
+    area = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 3 and words[2] in masters:
+                area[words[2]] = area.get(words[2], 0.0) + float(words[1])
+    return area
+
+
+def block_boxes_of(design, block_sizes):
+    return {name: macro_box(component, block_sizes[component["master"]], design["units"])
+            for name, component in design["components"].items()
+            if component["master"] in block_sizes and component["place"] is not None}
+
+
+def check_quad(check, design, settings, sizes):
+    die, core = core_of(design, settings)
+    check_settings(check, settings, block=True)
+    limit = settings.get("die_height_limit")
+    if limit:
+        height = die[3] - die[1]
+        check.expect(height <= float(limit) + 1e-3, f"die height {height:.2f} um within {limit} um")
+    check_pins(check, design, settings, die, QUAD_PIN_SIDES)
+    north = [name for name, shapes in design["pins"].items() for shape in shapes
+             if not shape["supply"] and shape["xy"] and "north" in side_of(shape["xy"], die, design["units"])]
+    check.expect(not north, "no signal pin on the north edge" + (": " + ", ".join(north[:5]) if north else ""))
+    check_lanes(check, design, sizes, core)
+    check_wires(check, design, block=True)
+    check_chains(check, design, settings)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--synth-area", required=True, help="synthesis area report with an 'area' line")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="the flow's settings, and a level's after them (default flow/settings.tcl)")
+    parser.add_argument("--block", action="append", default=[], metavar="MODULE=DEF",
+                        help="a hardened block of the top with its placed DEF")
+    parser.add_argument("--block-area", action="append", default=[], metavar="MODULE=AREA",
+                        help="the synthesis area report of a hardened block")
+    parser.add_argument("--synth-cells", help="the top's cell report, whose block entries the outline leaves out")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or ["flow/settings.tcl"])
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = [os.path.join(platform, name) for name in os.listdir(platform) if name.endswith(".lef")]
     sizes = read_lef_sizes(lefs)
@@ -365,11 +551,46 @@ def main():
     synth_area = read_synth_area(args.synth_area)
 
     check = Checker()
+    if design["name"] == "hoolock_lane_quad":
+        check_quad(check, design, settings, sizes)
+        print(f"check_floorplan: {check.failures} failed")
+        return 1 if check.failures else 0
+
+    # HARDENED BLOCKS
+    block_sizes = {}
+    block_chains = {}
+    block_areas = dict(entry.split("=", 1) for entry in args.block_area)
+    for entry in args.block:
+        module, path = entry.split("=", 1)
+        name, size, lengths = read_block(path)
+        if name != module or module not in block_areas:
+            parser.error(f"--block {module}: {path} holds {name}, or no --block-area names it")
+        block_sizes[module] = size
+        block_chains[module] = lengths
+    unknown = sorted({component["master"] for component in design["components"].values()} - set(sizes) - set(block_sizes))
+    if unknown:
+        check.expect(False, f"masters with no size: {', '.join(unknown[:3])}")
+    block_cells = {}
+    if block_sizes:
+        if not args.synth_cells:
+            parser.error("--block needs --synth-cells")
+        synth_area -= sum(read_cell_report(args.synth_cells, block_sizes).values())
+        for name, component in design["components"].items():
+            if component["master"] in block_sizes:
+                block_cells[name] = read_synth_area(block_areas[component["master"]])
+    blocks = {name: block_chains[component["master"]] for name, component in design["components"].items()
+              if component["master"] in block_sizes}
+
     check_settings(check, settings)
-    die, core = check_outline(check, design, settings, synth_area)
-    check_macros(check, design, settings, sizes, core)
+    die, core = check_outline(check, design, settings, synth_area, block_cells)
+    block_boxes = block_boxes_of(design, block_sizes)
+    sram_boxes = check_macros(check, design, settings, sizes, core, block_boxes)
+    if block_sizes:
+        halo = float(settings["quad_halo"]) if "quad_halo" in settings else None
+        check_blocks(check, design, block_sizes, core, sram_boxes, halo)
     check_pins(check, design, settings, die)
-    check_chains(check, design, settings)
+    check_wires(check, design)
+    check_chains(check, design, settings, blocks)
     print(f"check_floorplan: {check.failures} failed")
     return 1 if check.failures else 0
 

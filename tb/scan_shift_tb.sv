@@ -3,16 +3,43 @@
 
 module scan_shift_tb;
 
+`ifdef SCAN_QUAD
+  localparam int CHAINS = 8;                   // the quad alone, on its own ports
+`else
   localparam int CHAINS = 16;
+`endif
   localparam int MAX_CYCLES = 1 << 20;
 
   // PORTS
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
   logic scan_en = 1'b1;
-  logic test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
+
+`ifdef SCAN_QUAD
+  hoolock_lane_quad dut (
+    .clk(clk),
+    .rst('0),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .beat_valid(1'b0),
+    .beat_first(1'b0),
+    .beat_t('0),
+    .patch0('0),
+    .patch1('0),
+    .patch2('0),
+    .patch3('0),
+    .cur('0),
+    .param('0),
+    .best('0),
+    .result_valid(),
+    .result_live(),
+    .result_cost()
+  );
+`else
+  logic rst_n = 1'b1;
+  logic test_mode = 1'b1;
   wire win_tready;
   wire mb_tready;
   wire cmd_ready;
@@ -45,6 +72,7 @@ module scan_shift_tb;
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+`endif
 
   always #5 clk = ~clk;
 
