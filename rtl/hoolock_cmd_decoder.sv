@@ -258,8 +258,21 @@ module hoolock_cmd_decoder
   assign ctx = entry[rd_ptr_q];
 
   // CHECKS
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst && armed) begin
       assert (!(ctx_pop && !ctx_valid))
         else $error("context popped while the queue head is incomplete");
     end

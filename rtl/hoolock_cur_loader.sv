@@ -70,6 +70,20 @@ module hoolock_cur_loader (
     end
   end
 
+  // CHECKS
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
+  always_ff @(posedge clk) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
   // BUFFER STATE
   for (genvar b = 0; b < 2; b++) begin : g_bank
     always_ff @(posedge clk) begin
@@ -82,8 +96,8 @@ module hoolock_cur_loader (
       end
     end
 
-    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) cur_release[b] |-> cur_full[b]);
-    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) wr_en[b] |-> !cur_full[b]);
+    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) cur_release[b] |-> cur_full[b]);
+    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) wr_en[b] |-> !cur_full[b]);
   end
 
 endmodule

@@ -148,7 +148,20 @@ module hoolock_cur_stream (
   end
 
   // CHECKS
-  a_start_primed: assert property (@(posedge clk) disable iff (rst !== 1'b0) wave_start |-> primed && !run);
-  a_announce_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) ann_valid |-> !fetch && !held);
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
+  always_ff @(posedge clk) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  a_start_primed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) wave_start |-> primed && !run);
+  a_announce_once: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) ann_valid |-> !fetch && !held);
 
 endmodule

@@ -598,9 +598,22 @@ module hoolock_fme
   );
 
   // CHECKS
-  // The streams must show their beats in the same cycles as the scheduler's beat signals.
+  // The streams must show their beats in the same cycles as the scheduler's beat signals. The checks start once
+  // the reset has been held for four cycles, since a random start can give a short reset pulse before the real
+  // one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
   always_ff @(posedge clk) begin
-    if (!rst[RST_SCHEDULER]) begin
+    if (!armed) begin
+      reset_cycles <= rst[RST_SCHEDULER] ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst[RST_SCHEDULER] && armed) begin
       assert (cur_valid == beat_valid)
         else $error("current-MB stream out of step with the beat signals");
       assert ((patch_valid & ~{FIELDS{beat_valid}}) == '0)

@@ -324,15 +324,28 @@ module hoolock_lane
   );
 
   // ASSERTIONS
-  backward_field: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
+  always_ff @(posedge clk) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  backward_field: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
       beat_valid && beat_first && param[0] && param[1] |-> param[27]);
 
   // Path A filters in one direction only.
-  cross_point: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  cross_point: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
       beat_valid && beat_first && param[0] |-> param[6:4] == 3'd0 || param[9:7] == 3'd0);
 
   // The filters know offsets -2 to 2 only.
-  offsets_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  offsets_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
       beat_valid && beat_first && param[0] |-> param[6:4] != 3'b100 && param[9:7] != 3'b100
           && param[6:4] != 3'b101 && param[9:7] != 3'b101
           && (!param[1] || (param[30:28] != 3'b100 && param[33:31] != 3'b100

@@ -173,8 +173,21 @@ module hoolock_result
   );
 
   // CHECKS
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst && armed) begin
       assert (!(slot_take && slots_used_q == 3'(RESULT_SLOTS)))
         else $error("result slot taken with none free");
       assert (!(hold && held_count_q == 2'(DEPTH)))

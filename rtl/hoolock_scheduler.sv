@@ -247,8 +247,21 @@ module hoolock_scheduler
   end
 
   // CHECKS
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst && armed) begin
       assert (!(prepared && staged_q))
         else $error("a wave was prepared over a staged wave");
       assert (!(start_now && wave_start))

@@ -44,7 +44,23 @@ module hoolock_sram_256x32 (
   end
 
   // CHECKS
-  // Case equality lets the enables start unknown, before the users' resets have acted.
-  a_single_access: assert property (@(posedge clk) !(wr_en === 1'b1 && rd_en === 1'b1));
+  // Case equality lets the enables start unknown, before the users' resets have acted. A random start gives them
+  // any value until then, so the check starts once both have been low for eight cycles in a row, as they are
+  // during a reset.
+  logic [3:0] idle_cycles = '0;
+  logic       armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (wr_en | rd_en) begin
+      idle_cycles <= '0;
+    end else if (idle_cycles != 4'd8) begin
+      idle_cycles <= idle_cycles + 4'd1;
+    end
+    if (idle_cycles == 4'd8) begin
+      armed <= 1'b1;
+    end
+  end
+
+  a_single_access: assert property (@(posedge clk) disable iff (!armed) !(wr_en === 1'b1 && rd_en === 1'b1));
 
 endmodule

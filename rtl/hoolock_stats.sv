@@ -419,13 +419,26 @@ module hoolock_stats
   );
 
   // ASSERTIONS
-  reads_done: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(st_valid && waiting))
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
+  always_ff @(posedge clk) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
+  reads_done: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) !(st_valid && waiting))
     else $error("statistics: last beat of channel %0d before its reference reads ended", beat_channel);
 
   // A set is written exactly SET_CYCLES after its last beat. The reset clears the pipeline with the beat,
   // so the check runs back from the write.
   /* verilator lint_off TICKCOUNT */
-  set_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+  set_in_time: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed)
       valid_q[STAGES-1] |-> $past(closing, SET_CYCLES) && tag_q[STAGES-1][7:4] == $past(beat_channel, SET_CYCLES)
       && PIN_CYCLES + SET_CYCLES + 1 <= BOUND_CYCLES)
     else $error("statistics: weight set of channel %0d not written %0d cycles after its last beat",

@@ -144,6 +144,20 @@ module hoolock_win_loader
     end
   end
 
+  // CHECKS
+  // The checks start once the reset has been held for four cycles, since a random start can give a short reset
+  // pulse before the real one arrives.
+  logic [2:0] reset_cycles = '0;
+  logic       armed;
+
+  always_ff @(posedge clk) begin
+    if (!armed) begin
+      reset_cycles <= rst ? reset_cycles + 3'd1 : '0;
+    end
+  end
+
+  assign armed = reset_cycles == 3'd4;
+
   // BANK STATE
   // A bank is full once its set has closed and every write of it has left the queues.
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -165,8 +179,8 @@ module hoolock_win_loader
       end
     end
 
-    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) win_release[b] |-> win_full[b]);
-    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0) (wr_en[b] | wr_en[2+b] | wr_en[4+b] | wr_en[6+b]) |-> !win_full[b]);
+    a_release_full: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) win_release[b] |-> win_full[b]);
+    a_write_idle: assert property (@(posedge clk) disable iff (rst !== 1'b0 || !armed) (wr_en[b] | wr_en[2+b] | wr_en[4+b] | wr_en[6+b]) |-> !win_full[b]);
   end
 
 endmodule
