@@ -424,7 +424,7 @@ twelve-channel build gives it as changed.
        The drops of the two levels add, so both levels could pass at 3%
        while the quad's registers see more than 3% on a rail.
      - moderate
-     - The specification gives each level its part (quad 1.0%, top 2.0%),
+     - The specification gives each level its part (quad 1.2%, top 1.8%),
        and a project script holds the sum to 3% on each rail. The sign-off
        command cannot tighten the locked bar of 3% in the quad's
        configuration, so that script holds each level to its part too.

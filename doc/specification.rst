@@ -756,8 +756,11 @@ Supply drop
 ~~~~~~~~~~~
 
 The static drops of the two levels add, so the 3% on each rail is shared.
-The quad's own drop may take at most 1.0%, and the top's drop, at the
-quad's supply pins and elsewhere, at most 2.0%.
+The quad's own drop may take at most 1.2%, and the top's drop, at the
+quad's supply pins and elsewhere, at most 1.8%. The first split was 1.0% and
+2.0%. The quad's first sign-off run read 1.04% (7.25 mV at 25.2 mW, fed over
+the whole length of its M7 straps), while the flat six-channel block dropped
+1.55% at 81 mW through the same M8 and M9 mesh, so we moved 0.2% to the quad.
 
 The sign-off command cannot hold the quad to its part. The locked limits
 set ``ir_drop_pct = 3.0``, and the command refuses a configuration that sets

@@ -26,3 +26,8 @@ r22a-shift-stage,bb600ad,route,-0.7,-0.7,3.7,0,0,39027,106185
 r22b-shift-stage-ff,bb600ad,route,-2.5,-3.2,4.1,0,0,39027,106185
 r22c-port-margin-20,bb600ad,route,5.9,0.0,5.6,0,0,39027,106185
 r22d-port-margin-8,c17ca96,route,13.2,0.0,4.5,0,0,39027,106185
+q01a-quad-fenced,8029595 and working tree,place,,,,,,13801,
+q01b-quad-fenced-no-repair,8029595 and working tree,place,-66.2,-21965.0,,,,13801,
+q01c-quad-seed-regions,8029595 and working tree,groute,16.4,0.0,,35,,13801,
+q01g-quad-broadcast-band,8029595 and working tree,route,7.5,0.0,12.8,0,0,13801,
+q01o-quad-final,43ec5eb,route,12.8,0.0,12.6,0,0,13801,63082
