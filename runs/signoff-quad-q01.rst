@@ -40,7 +40,14 @@ and the registered reset fan-out itself starts at random, so the check fires at 
 the reset has reached the scheduler. The same build run from a zero start passes (``+test=ties``, BENCH
 PASS, 140 result words). The netlist is not at fault: equivalence and the RTL check passed on it. The
 RTL's checks must wait for the first reset to be robust to a random start, which the flat build never
-showed because its gate simulation holds no RTL. The item stays open.
+showed because its gate simulation holds no RTL.
+
+Commit 2224057 makes every check wait until its unit's reset has been held for four cycles, and the SRAM
+wrappers' check until both enables have been low for eight. A first version armed the checks at the first
+cycle of reset, and one start in four (seed 3) still failed at the top's stream check, because the random
+reset fan-out gave a one-cycle pulse before the real reset. The synthesized netlists of the flat block, the
+quad and the top are byte for byte what they were, so the layout stands. The gate simulation group alone
+(``--only lock,design,bench,gatesim``) then passed all 24 runs on the quad's netlists.
 
 Figures
 -------
