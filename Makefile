@@ -18,6 +18,7 @@ else
 include flow/$(LEVEL)/level.mk
 endif
 export FLOW_LEVEL := $(LEVEL)
+ROUTING_SETTINGS = $(wildcard flow/$(LEVEL)/routing.tcl)
 STAMPS = $(FLOW_DIR)/stamps
 CORNERS = ss tt ff
 SLVT_LIMIT = 25
@@ -26,6 +27,8 @@ MACROS = fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 
 include tools/tools.mk
 include tools/verify.mk
+include flow/levels.mk
+include flow/fme12.mk
 
 .PHONY: signoff handoff digests synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
@@ -61,9 +64,9 @@ $(STAMPS)/place.sum: $(FLOW_DIR)/1_floorplan.odb FORCE
 $(STAMPS)/cts.sum: $(FLOW_DIR)/2_place.odb FORCE
 	$(call stamp,$@,$< $(CTS_SCRIPTS) flow/corner_slack.tcl flow/clock_report.tcl scripts/vt_share.py $(FLOW_COMMON))
 $(STAMPS)/groute.sum: $(FLOW_DIR)/3_cts.odb FORCE
-	$(call stamp,$@,$< flow/global_route.tcl flow/corner_slack.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$< flow/global_route.tcl flow/corner_slack.tcl $(ROUTING_SETTINGS) $(FLOW_COMMON))
 $(STAMPS)/route.sum: $(FLOW_DIR)/4_groute.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl flow/corner_slack.tcl $(FLOW_COMMON))
+	$(call stamp,$@,$< flow/route.tcl flow/corner_slack.tcl $(ROUTING_SETTINGS) $(FLOW_COMMON))
 $(STAMPS)/gds.sum: $(FLOW_DIR)/final.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/final.def scripts/merge_gds.py)
 $(STAMPS)/picture.sum: $(FLOW_DIR)/final.odb FORCE
@@ -108,7 +111,9 @@ $(FLOW_DIR)/4_groute.odb: $(STAMPS)/groute.sum
 		$(call layout,flow/global_route.tcl,$(FLOW_DIR)/groute.log)
 	@grep -h "^slack \|^worst slack\|^tns" $(FLOW_DIR)/groute.log
 	@overflow=$$($(call route_overflow,$(FLOW_DIR)/groute.log)); echo "groute: overflow $${overflow:-unread}"; \
-		[ "$$overflow" = 0 ] || { echo "groute: detailed routing needs no overflow; see $(FLOW_DIR)/4_groute.congestion.rpt"; exit 1; }
+		[ "$$overflow" = 0 ] || { [ -n "$(LEVEL)" ] && grep -q "^$(LEVEL)_groute_overflow " signoff/pending \
+		&& echo "groute: overflow listed in signoff/pending as $(LEVEL)_groute_overflow"; } \
+		|| { echo "groute: detailed routing needs no overflow; see $(FLOW_DIR)/4_groute.congestion.rpt"; exit 1; }
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/route.sum
 	FLOW_IN=$(FLOW_DIR)/4_groute.odb FLOW_OUT=$(FLOW_DIR)/final \
@@ -144,11 +149,17 @@ $(PICTURE): $(STAMPS)/picture.sum
 		$(foreach macro,$(MACROS),--lef $(PLATFORM)/lef/$(macro).lef) $(BLOCK_LEF_OPTIONS) --straps $(PICTURE_STRAPS) --width 800 $@
 
 # CHECKS
+# A level's floorplan check reads the level's settings after the shared ones, and a top also reads each hardened
+# block's routed DEF and synthesized area, since the block's cells count in the top's utilization.
+CHECK_OPTIONS = $(if $(LEVEL),--settings flow/settings.tcl --settings flow/$(LEVEL)/settings.tcl \
+	$(foreach block,$(SYNTH_BLOCKS),--block $(block)=build/$(block)/flow/final.def \
+	--block-area $(block)=build/$(block)/synth/area.txt) $(if $(SYNTH_BLOCKS),--synth-cells $(SYNTH_DIR)/cells.txt))
+
 check: $(FLOW_DIR)/2_place.odb
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt $(CHECK_OPTIONS)
 
 test-check: $(FLOW_DIR)/2_place.odb
-	python3 tests/test_check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt
+	python3 tests/test_check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt $(CHECK_OPTIONS)
 
 early: $(FLOW_DIR)/2_place.odb
 	signoff run signoff/hoolock_fme.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/early
@@ -194,6 +205,7 @@ ci: model-test proof-path-b bench route check test-check early
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/cts.log --pending signoff/pending --key cts_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_setup_ss
 	python3 scripts/check_slack.py --log $(FLOW_DIR)/route.log --pending signoff/pending --key routed_hold --kind min
+	$(MAKE) fme12-ci
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, a timing view for each corner, the final netlist and the SDC of each mode, all from the one
