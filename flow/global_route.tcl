@@ -1,4 +1,8 @@
 source flow/settings.tcl
+set groute_options {}
+if {[info exists ::env(FLOW_LEVEL)] && [file exists flow/$::env(FLOW_LEVEL)/routing.tcl]} {
+    source flow/$::env(FLOW_LEVEL)/routing.tcl
+}
 set out $::env(FLOW_OUT)
 
 # DESIGN
@@ -19,7 +23,7 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $layer_adjustment
 file delete $out.congestion.rpt
-global_route -congestion_report_file $out.congestion.rpt -verbose
+global_route -congestion_report_file $out.congestion.rpt -verbose {*}$groute_options
 estimate_parasitics -global_routing
 report_corner_slack routed
 
@@ -41,7 +45,7 @@ repair_timing -hold -hold_margin $hold_margin
 if {[info exists vt_recovery_script]} { source $vt_recovery_script }
 detailed_placement
 check_placement
-global_route -congestion_report_file $out.congestion.rpt -verbose
+global_route -congestion_report_file $out.congestion.rpt -verbose {*}$groute_options
 
 # REPORTS
 estimate_parasitics -global_routing

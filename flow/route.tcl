@@ -1,4 +1,8 @@
 source flow/settings.tcl
+set groute_options {}
+if {[info exists ::env(FLOW_LEVEL)] && [file exists flow/$::env(FLOW_LEVEL)/routing.tcl]} {
+    source flow/$::env(FLOW_LEVEL)/routing.tcl
+}
 set out $::env(FLOW_OUT)
 
 # DESIGN

@@ -7,6 +7,41 @@ import sys
 import klayout.db as db
 
 
+# HARDENED BLOCKS
+# A block's layout holds the kit's cells and vias too. A cell that the top already has with a layout keeps it, and
+# must have the same extent in both; the block's own cell, which its LEF view left empty, and the cells that only
+# the block uses are filled from the block's file.
+def merge_block(layout, path):
+    block = db.Layout()
+    block.read(path)
+    if abs(block.dbu - layout.dbu) > 1e-12:
+        print(f"merge_gds: {path} has a database unit of {block.dbu}, the top {layout.dbu}")
+        return 1
+    layers = {index: layout.layer(block.get_info(index)) for index in block.layer_indexes()}
+    mapping = {}
+    errors = 0
+    for index in block.each_cell_bottom_up():
+        source = block.cell(index)
+        target = layout.cell(source.name)
+        if target is not None and not target.is_empty():
+            if target.bbox() != source.bbox():
+                print(f"merge_gds: {source.name} differs between the top and {path}")
+                errors += 1
+            mapping[index] = target.cell_index()
+            continue
+        if target is None:
+            target = layout.create_cell(source.name)
+        for block_layer, top_layer in layers.items():
+            target.shapes(top_layer).insert(source.shapes(block_layer))
+        for inst in source.each_inst():
+            array = inst.cell_inst.dup()
+            array.cell_index = mapping[array.cell_index]
+            target.insert(array)
+        mapping[index] = target.cell_index()
+    print(f"merge_gds: {path} merged, {len(mapping)} cells")
+    return errors
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -15,6 +50,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="technology LEF first, then the cells'")
     parser.add_argument("--gds", action="append", default=[], help="layouts of the cells")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regular expression")
+    parser.add_argument("--block-gds", action="append", default=[], help="layouts of hardened blocks, after the cells'")
     parser.add_argument("out")
     args = parser.parse_args()
 
@@ -40,6 +76,11 @@ def main():
             cell.clear()
     for path in args.gds:
         layout.read(path)
+
+    for path in args.block_gds:
+        errors = merge_block(layout, path)
+        if errors:
+            return 1
 
     merged = db.Layout()
     merged.dbu = layout.dbu
