@@ -31,3 +31,8 @@ q01b-quad-fenced-no-repair,8029595 and working tree,place,-66.2,-21965.0,,,,1380
 q01c-quad-seed-regions,8029595 and working tree,groute,16.4,0.0,,35,,13801,
 q01g-quad-broadcast-band,8029595 and working tree,route,7.5,0.0,12.8,0,0,13801,
 q01o-quad-final,43ec5eb,route,12.8,0.0,12.6,0,0,13801,63082
+t01c-top-share-069,1a035b8 and working tree,cts,-159.9,-25050.9,12.2,,,59317,
+t01e-top-scan-ports,1a035b8 and working tree,cts,-243.1,-53865.7,3.0,,,59317,
+t01j-top-regions,1a035b8 and working tree,cts,19.1,0.0,21.0,,,62595,
+t01n-top-regions,1a035b8 and working tree,groute,7.6,0.0,20.0,16399,,62595,
+t01s-top-route,ee7bae8,route,-162.8,-70917.9,-11.8,67897,,62595,
