@@ -6,18 +6,95 @@ integer-search winners of four reference fields, evaluates a fixed list of 54
 quarter-sample candidates (forward, backward and symmetric, with the
 standard's interpolation filters, weighted prediction and field-distance
 scaling) in parallel candidate lanes, and returns the best vector of every
-partition and mode to mode decision. It is one flat ASAP7 macro at 1.485 GHz
-with twelve single-port SRAMs, built here with 4 lanes.
+partition and mode to mode decision. It is an ASAP7 macro at 1.485 GHz with
+twelve single-port SRAMs, in two builds from one RTL: the released six-channel
+block, flat with 4 lanes, and the twelve-channel build `hoolock_fme12`, with 8
+lanes in two hardened four-lane blocks (`hoolock_lane_quad`).
 
 ![layout](doc/layout.png)
 
-**Status: signed off, release 1.0.1.** `make signoff` from a clean
+**Six-channel block: signed off, release 1.0.1.** `make signoff` from a clean
 checkout of commit 6ea4b90 gives SIGNOFF PASS (28 groups passed, 6 not applicable), and the project's own
 checks pass on the same layout. `signoff run signoff/hoolock_fme.toml
 --release` on that build also gives SIGNOFF PASS (29 groups passed, 5 not applicable), and `make handoff`
 on it passes with both read-backs. `runs/signoff.csv` holds the recorded
 figures of the clean run, and `runs/handoff-r22.rst` the hand-off
 record. The layout is r22, the same as release 1.0.
+
+## Twelve-channel build
+
+**Status: first pass, not signed off; the quad is routed and the top reaches
+global routing. RTL freeze is declared at commit 2224057: the outline at 62%
+that the frozen RTL gives is a core of 52,264 um2 (about 289.2 x 180.7 um at
+1.6:1) and a die of about 53,280 um2 with the 1.08 um margin.** Figures name
+their runs; the quad's come from commit 43ec5eb and the top's from the flow of
+commit a21b396. The twelve-channel build carries all twelve 1080i60 channels of
+the encoder at 8 lanes. At 8 lanes the engine is 164,177 cells, past what one
+sign-off level fits on the sign-off machine, so it is built as two copies of
+the hardened block `hoolock_lane_quad` (four lanes and the second broadcast
+stage) inside a top whose module is still `hoolock_fme`. The define
+`HOOLOCK_FME12` selects it (`designs/hoolock_fme12.json`). The specification
+derives the hierarchy, the quad's ports, the boundary budgets, the clock plan
+and the split of the drop between the levels (Hoolock-FME specification,
+section Twelve-channel build).
+
+The quad, from its routed DEF (the top has no routed DEF yet):
+
+![quad](doc/layout_quad.png)
+
+| target | specification | quad | top and across levels | source |
+|---|---|---|---|---|
+| cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +26.0 ps, hold +12.3 ps over both modes and three corners | not detail-routed; after the repair at global route -162.8 ps setup and +1.7 ps hold at SS, -11.8 ps hold at FF (flow estimate) | quad sign-off run q01; top `groute.log` |
+| clock insertion, all sinks of both levels | at most 380 ps | 180.9 ps (quad alone, mean, shift SS) | 352.3 ps at SS, 276.1 at TT, 237.2 at FF over 40,792 sinks (estimate on the top's tree database before routing) | `make flat-clock` on the placed top with the routed quad |
+| clock skew, all sinks of both levels | at most 60 ps | 15.6 ps | 47.5 / 37.7 / 34.6 ps (same estimate) | as above |
+| SLVT share over both levels | at most 25% | 22.4% | 19.5% over both levels (the top at its tree stage) | `make vt-share-levels`, `final_vt_share.txt` |
+| outline | 1.6:1 at 62% over both levels' cells | 182.14 x 78.84 um (its cells at 58%) | core 316.28 x 197.91 um (1.60:1), die 63,710 um2: 51.8% by the rule, which asks for a core of 52,264 um2 | floorplan logs |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.04% VDD, 0.83% VSS | not run (the top has no routed database) | quad sign-off run q01; `make ir-levels` |
+| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 67,897; detailed routing stops on 1,022 pins of the mirrored quad that lie off the M6 tracks (DRT-0073) | flow logs |
+| cells | quad about 53,000, top about 60,000 | 52,653 synthesized, 63,082 placed | 58,871 synthesized | first synthesis, `runs/sizing.rst` |
+
+Closed at the quad by its first whole sign-off run (`runs/signoff-quad-q01.rst`,
+on the layout of commit 43ec5eb): lock, design, size, placement, routing,
+grid, power, IR drop, equivalence, the RTL check, crossings, coverage, bench,
+mutants, electrical, parasitics, slack in both modes at three corners,
+corners, clocks, SDC, constrained, exceptions, DRC and LVS. Its two failures
+are mended in the files and were run again by group (`--only`), not in a
+whole run: the 260 quad inputs that no lane reads are listed with their
+reason, and the RTL's checks now wait for a real reset, so the gate
+simulation passes all 24 runs from random starts.
+
+The top is not routed. Its flow reaches global routing with the tree
+repaired (+16.2 ps setup at SS on placement wires) and then overflows where
+the window streams crowd into the channel between the quads. The top had no
+whole sign-off run in this pass. Its early sign-off check passes on the
+placed design (SIGNOFF PARTIAL: lock, SDC, constrained, exceptions and taps),
+and on its placed and tree netlists the scan shift through all 16 chains of
+both levels, the four-state reset check and the equivalence with its RTL
+pass (`runs/t01-top-first-pass.rst`).
+
+Open:
+
+- the top's outline is larger than the 62% rule gives, because the quads
+  are 58% full inside and the top's own cells would then fill the rest far
+  beyond what the flat block routed (`runs/t01-top-first-pass.rst`); the
+  floorplan check reports the utilization as failing,
+- the channel between the quads draws 9,306 window-stream cells, which the
+  west region has no room for, and global routing overflows at the
+  channel's west mouth (`hoolock_fme12_groute_overflow` in `signoff/pending`),
+- the top drives 260 quad pins that no lane reads from its first broadcast
+  stage, registers that serve no function,
+- the sign-off command cannot tighten the quad's drop bar to its part
+  (tool: the locked limits set `ir_drop_pct` and a configuration may not set
+  it again), so `make ir-levels` holds each part and the sum,
+- the quad's views were written from the flow's extraction, and views from
+  its sign-off SPEF (`make views LEVEL=hoolock_lane_quad FLOW_SPEF=...`) were
+  written but not yet used by the top.
+
+`make signoff-fme12` builds both levels from a clean checkout, runs each
+level's sign-off run (the quad first, its views from that run's SPEF) and the
+project's own checks across the levels. `make ci` takes both levels through
+detailed routing.
 
 ## Targets and results
 
