@@ -43,6 +43,7 @@ set die_h [expr {$core_h + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
 source $platform/openRoad/make_tracks.tcl
+source flow/track_phase.tcl
 puts [format "floorplan: cells %.1f um2 and %.1f um2 of scan growth, core %.2f x %.2f um, die %.3f x %.2f um, utilization %.3f" \
     $cell_area $scan_growth $core_w $core_h $die_w $die_h [expr {($cell_area + $scan_growth) / ($core_w * $core_h)}]]
 
