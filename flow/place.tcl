@@ -27,7 +27,18 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # PORT BUFFERS AND REPAIR
+# A level may keep its port buffers from the later repairs, which can take one out and leave a port on logic.
+set before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 buffer_ports {*}$port_buffer_options
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set known [dict create]
+    foreach name $before { dict set known $name 1 }
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $known [$inst getName]]} { $inst setDoNotTouch 1; incr kept }
+    }
+    puts "place: $kept port buffers kept from the repairs"
+}
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 repair_design

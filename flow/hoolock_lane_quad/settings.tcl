@@ -43,6 +43,9 @@ set place_options {-skip_initial_place}
 set dont_use {*x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7*
     X*xp*_ASAP7* DFFHQx4* DFFLQx4* SDFH*x4* SDFL*x4*}
 set port_buffer_options [list -buffer_cell $port_buffer_master]
+# A repair at placement once took out the buffer of param[1] and left the port on a lane's logic, which the
+# sign-off's port check failed.
+set keep_port_buffers 1
 
 # REPAIR
 # Flat timing of both levels read hold inside a block 4 to 6 ps worse than the block alone.
