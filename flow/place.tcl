@@ -37,7 +37,25 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![dict exists $known [$inst getName]]} { $inst setDoNotTouch 1; incr kept }
     }
-    puts "place: $kept port buffers kept from the repairs"
+    # buffer_ports passes over a few inputs (param[1] of the quad), which then meet logic: they get a buffer here
+    set clock_ports {}
+    foreach clock [get_clocks *] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set added 0
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[$term getIoType] ne "INPUT" || [$term getSigType] ne "SIGNAL"} continue
+        set net [$term getNet]
+        if {$net eq "NULL"} continue
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 0} continue
+        if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] isDoNotTouch]} continue
+        if {[$term getName] in $clock_ports} continue
+        set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_master -buffer_name port_buffer]
+        [[ord::get_db_block] findInst [get_full_name $buffer]] setDoNotTouch 1
+        incr added
+    }
+    puts "place: $kept port buffers kept from the repairs, $added more added where buffer_ports left none"
 }
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
