@@ -13,11 +13,10 @@ fme12-bench:
 	for level in $(FME12_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench -j 8 \
 		--out build/signoff/$$level.bench || exit 1; done
 
-# The top goes as far as global routing until its detailed route first passes: the mirrored quad's pins lie off
-# the top's M6 tracks, and the router stops on them (DRT-0073).
+# Both levels go through detailed routing to their GDS, the top on the quad's views.
 fme12-route:
 	$(MAKE) LEVEL=$(QUAD_LEVEL) route gds picture views
-	$(MAKE) LEVEL=$(TOP_LEVEL) groute
+	$(MAKE) LEVEL=$(TOP_LEVEL) route gds picture
 
 fme12-early:
 	for level in $(FME12_LEVELS); do signoff run signoff/$$level.toml --early build/$$level/flow/2_place.def \
@@ -31,6 +30,8 @@ fme12-slack:
 	python3 scripts/check_slack.py --log build/$(QUAD_LEVEL)/flow/route.log --pending signoff/pending --key $(QUAD_LEVEL)_routed_setup_ss
 	python3 scripts/check_slack.py --log build/$(QUAD_LEVEL)/flow/route.log --pending signoff/pending --key $(QUAD_LEVEL)_routed_hold --kind min
 	python3 scripts/check_slack.py --log build/$(TOP_LEVEL)/flow/groute.log --pending signoff/pending --key $(TOP_LEVEL)_groute_setup_ss
+	python3 scripts/check_slack.py --log build/$(TOP_LEVEL)/flow/route.log --pending signoff/pending --key $(TOP_LEVEL)_routed_setup_ss
+	python3 scripts/check_slack.py --log build/$(TOP_LEVEL)/flow/route.log --pending signoff/pending --key $(TOP_LEVEL)_routed_hold --kind min
 
 # CI takes both levels through detailed routing and holds them to the project's own checks.
 # The top's floorplan check and the checks across the levels run in signoff-fme12 until the top's outline and
@@ -38,10 +39,10 @@ fme12-slack:
 fme12-ci: fme12-bench fme12-route fme12-early fme12-slack
 	$(MAKE) LEVEL=$(QUAD_LEVEL) check
 	$(MAKE) LEVEL=$(QUAD_LEVEL) scan-check NETLIST=build/$(QUAD_LEVEL)/flow/final.v
-	$(MAKE) LEVEL=$(TOP_LEVEL) scan-check NETLIST=build/$(TOP_LEVEL)/flow/2_place.v
+	$(MAKE) LEVEL=$(TOP_LEVEL) scan-check NETLIST=build/$(TOP_LEVEL)/flow/final.v
 	$(MAKE) LEVEL=$(TOP_LEVEL) x-check
 	$(MAKE) LEVEL=$(QUAD_LEVEL) equiv NETLIST=build/$(QUAD_LEVEL)/flow/final.v
-	$(MAKE) LEVEL=$(TOP_LEVEL) equiv NETLIST=build/$(TOP_LEVEL)/flow/3_cts.v
+	$(MAKE) LEVEL=$(TOP_LEVEL) equiv NETLIST=build/$(TOP_LEVEL)/flow/final.v
 
 # Outside CI: both levels from their sources to the GDS, each level's sign-off run, and the project's own checks.
 signoff-fme12:

@@ -39,9 +39,11 @@ set_input_delay {*}$outside -min [expr {-$port_hold_margin}] $data_inputs
 # REPAIR
 # The design is routed again in full after repair. An incremental route kept the first routes and left one
 # gcell edge over capacity in the gap between two stacked window banks.
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# A level may take fewer of the repairs here (routing.tcl).
+if {![info exists groute_repairs]} { set groute_repairs {design setup hold} }
+if {"design" in $groute_repairs} { repair_design }
+if {"setup" in $groute_repairs} { repair_timing -setup -setup_margin $setup_margin }
+if {"hold" in $groute_repairs} { repair_timing -hold -hold_margin $hold_margin }
 if {[info exists vt_recovery_script]} { source $vt_recovery_script }
 detailed_placement
 check_placement

@@ -85,6 +85,7 @@ set die_h [expr {$core_h + 2 * $core_margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_w $die_h] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_w}] [expr {$core_margin + $core_h}]]
 source $platform/openRoad/make_tracks.tcl
+source flow/track_phase.tcl
 set free [expr {$core_w * $core_h - 2 * $quad_w * $quad_h - $macro_area - $overhead}]
 puts [format "floorplan: cells %.1f um2, %.1f um2 with scan twins, quads' cells 2 x %.1f um2, macros %.1f um2, quads %.2f x %.2f um" \
     $cell_area $scan_area $quad_cells $macro_area $quad_w $quad_h]
@@ -139,9 +140,9 @@ proc inside_core {inst} {
 }
 inside_core [$block findInst u_quad_0]
 
-# Mirrored, a quad cannot have its M4 and its M6 pins on the top's tracks at once, since the M4 tracks lie 12 nm
-# past a multiple of 16 nm and the M6 tracks on one. The south quad is placed exactly, with its M4 and M5 pins on
-# tracks and its M6 pins as near as the M4 grid allows.
+# The south quad is placed exactly, mirrored, with its M4 pins on the top's tracks and then its M6 pins, which
+# the common phase of the two layers' tracks at both levels allows (flow/track_phase.tcl). Its M5 and M7 pins keep
+# the north quad's x.
 proc track_phase {layer} {
     set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
     set tracks [lsort -integer [$grid getGridY]]
@@ -180,6 +181,7 @@ set channel_y0 [ord::dbu_to_microns [[[$block findInst u_quad_1] getBBox] yMax]]
 set channel_y1 [ord::dbu_to_microns [[$north_quad getBBox] yMin]]
 set west_x1 [expr {$quad_x - $quad_halo}]
 puts "floorplan: u_quad_1's M6 pins lie [ord::dbu_to_microns $m6_miss] um off the top's M6 tracks"
+if {$m6_miss != 0} { error "floorplan: the mirrored quad's M6 pins cannot reach the top's M6 tracks" }
 
 # SRAMS
 # The window banks stand in rows of four along the north edge (fields 0 and 1) and the south edge (fields 2 and

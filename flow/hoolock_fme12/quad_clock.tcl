@@ -83,6 +83,86 @@ foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
 if {[llength $registers] == 0} { error "cts: no register timed for the quads" }
 set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 
+# HANGING
+# The tree builder hangs the quads' pins early by their views' insertion. At a larger outline it once hung both
+# on one leaf with the top's registers (342 ps from the root, a slew of 219 ps), so that the quads' registers came
+# 122 ps after the top's. Pins left late like that are taken off the tree and driven by a buffer of their own
+# between them, which hangs on the tree net that brings the quads' registers nearest the top's. A tree net left
+# without a load goes, with its driver.
+proc drop_dangling {net} {
+    while {$net ne "NULL"} {
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
+        if {[llength [$net getBTerms]] > 0} { return }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { odb::dbNet_destroy $net; return }
+        set inst [$driver getInst]
+        set above [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+lassign [quad_pins] pins centre
+if {$centre > $register_mean + $quad_clock_tolerance} {
+    set old_net [[[lindex $quads 0] findITerm clk] getNet]
+    set hang_master [[ord::get_db] findMaster $quad_delay_buffer]
+    set hang_buffer [odb::dbInst_create $block $hang_master clkbuf_quads_hang]
+    set hang_net [odb::dbNet_create $block clknet_quads_hang]
+    $hang_net setSigType CLOCK
+    set xs {}
+    set ys {}
+    foreach inst $quads {
+        set pin [$inst findITerm clk]
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        $pin disconnect
+        $pin connect $hang_net
+    }
+    drop_dangling $old_net
+    set hang_x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set hang_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    [$hang_buffer findITerm Y] connect $hang_net
+    $hang_buffer setLocation $hang_x $hang_y
+    $hang_buffer setPlacementStatus PLACED
+    # The tree nets driven within reach of the buffer that arrive early enough are tried in turn, those first whose
+    # arrival and distance should bring the quads' pins nearest their target.
+    set target [expr {$register_mean - [view_insertion $quad_hang_slew]}]
+    set reach [ord::microns_to_dbu $quad_hang_reach]
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $hang_net} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found x y
+        set distance [expr {abs($x - $hang_x) + abs($y - $hang_y)}]
+        if {$distance > $reach} continue
+        set arrival [corner_middle [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        # the buffer and the wire to it, at the pace that a first trial measured
+        set guess [expr {$arrival + $quad_hang_pace * [ord::dbu_to_microns $distance]}]
+        if {$arrival < $target} { lappend candidates [list $arrival $distance $net [expr {abs($guess - $target)}]] }
+    }
+    set candidates [lrange [lsort -real -increasing -index 3 $candidates] 0 [expr {$quad_hang_candidates - 1}]]
+    if {[llength $candidates] == 0} { error "cts: no tree net within reach arrives early enough to hang the quads on" }
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate arrival distance net guess
+        [$hang_buffer findITerm A] connect $net
+        lassign [quad_pins] trial_pins trial_centre
+        [$hang_buffer findITerm A] disconnect
+        puts [format "cts: trial %s at %.1f ps, %.1f um away: quads centre %.1f ps" [$net getName] $arrival \
+            [ord::dbu_to_microns $distance] $trial_centre]
+        if {$best eq "" || abs($trial_centre - $register_mean) < abs($best_centre - $register_mean)} {
+            set best $net
+            set best_centre $trial_centre
+            set best_distance $distance
+        }
+    }
+    [$hang_buffer findITerm A] connect $best
+    puts [format "cts: the quads hang on %s, %.1f um from their buffer, which centres their registers at %.1f ps" \
+        [$best getName] [ord::dbu_to_microns $best_distance] $best_centre]
+}
+
 # DELAY
 # Early pins get a chain of delay buffers between their net and themselves, halfway between the two pins. A buffer
 # that leaves the quads further from the registers than before is taken out again.
