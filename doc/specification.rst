@@ -782,6 +782,11 @@ channel of about 21 um fit the top's core height of about 181 um.
   of it and mirrored about the x axis, so both copies turn their south edge
   to the channel. The north edge, which faces the core boundary, has no
   pins.
+- Both levels lay their M6 tracks in the phase of the M4 tracks, 12 nm past a
+  multiple of the 16 nm that the two pitches share. With the kit's own
+  tracks (M6 on a multiple of 16 nm) the mirrored copy could have its M4 or
+  its M6 pins on the top's tracks, never both, and detailed routing found no
+  access to 1,022 of its pins. The flat build keeps the kit's tracks.
 
 Scan plan
 ~~~~~~~~~

@@ -36,3 +36,9 @@ t01e-top-scan-ports,1a035b8 and working tree,cts,-243.1,-53865.7,3.0,,,59317,
 t01j-top-regions,1a035b8 and working tree,cts,19.1,0.0,21.0,,,62595,
 t01n-top-regions,1a035b8 and working tree,groute,7.6,0.0,20.0,16399,,62595,
 t01s-top-route,ee7bae8,route,-162.8,-70917.9,-11.8,67897,,62595,
+q02-quad-track-phase,319019b,route,19.5,0.0,12.1,0,0,13801,
+q04-quad-port-buffers,cd9645a,route,13.7,0.0,14.1,0,0,13801,63484
+t02h-top-first-outline,319019b and working tree,groute,-141.8,-52760.3,-34.5,66069,,62595,
+t02i-top-share-053,319019b and working tree,groute,-346.7,-254827.1,-53.2,95732,,65643,
+t02l-top-hold-repair,319019b and working tree,groute,-107.7,-17995.1,-13.5,15996,,65643,
+t02m-top-route,6eb4106,route,-67.0,-2456.8,3.3,17819,6316,65643,

@@ -17,15 +17,15 @@ hoolock_fme,timed_endpoints,121695
 hoolock_fme,wire_length_um,734385
 hoolock_lane_quad,bench_cycles_per_mb,448
 hoolock_lane_quad,bench_lanes,8
-hoolock_lane_quad,cell_area_um2,8893.97
+hoolock_lane_quad,cell_area_um2,8892.75
 hoolock_lane_quad,core_area_um2,13801
 hoolock_lane_quad,die_area_um2,14360.1
 hoolock_lane_quad,excepted_endpoints,0
 hoolock_lane_quad,exceptions,2
-hoolock_lane_quad,hold_slack_ns,0.012262
+hoolock_lane_quad,hold_slack_ns,0.013007
 hoolock_lane_quad,period_ns,0.6734
-hoolock_lane_quad,power_mw,25.2251
-hoolock_lane_quad,setup_slack_ns,0.025981
+hoolock_lane_quad,power_mw,25.2727
+hoolock_lane_quad,setup_slack_ns,0.021368
 hoolock_lane_quad,synth_cells,52653
 hoolock_lane_quad,timed_endpoints,36376
-hoolock_lane_quad,wire_length_um,369095
+hoolock_lane_quad,wire_length_um,368914

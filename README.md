@@ -23,78 +23,98 @@ record. The layout is r22, the same as release 1.0.
 
 ## Twelve-channel build
 
-**Status: first pass, not signed off; the quad is routed and the top reaches
-global routing. RTL freeze is declared at commit 2224057: the outline at 62%
-that the frozen RTL gives is a core of 52,264 um2 (about 289.2 x 180.7 um at
-1.6:1) and a die of about 53,280 um2 with the 1.08 um margin.** Figures name
-their runs; the quad's come from commit 43ec5eb and the top's from the flow of
-commit a21b396. The twelve-channel build carries all twelve 1080i60 channels of
-the encoder at 8 lanes. At 8 lanes the engine is 164,177 cells, past what one
-sign-off level fits on the sign-off machine, so it is built as two copies of
-the hardened block `hoolock_lane_quad` (four lanes and the second broadcast
-stage) inside a top whose module is still `hoolock_fme`. The define
-`HOOLOCK_FME12` selects it (`designs/hoolock_fme12.json`). The specification
-derives the hierarchy, the quad's ports, the boundary budgets, the clock plan
-and the split of the drop between the levels (Hoolock-FME specification,
-section Twelve-channel build).
+**Status: first pass, not signed off. Both levels are routed with their GDS
+and had a whole sign-off run each: the quad gives SIGNOFF PASS (commit
+cd9645a), the top does not (commit 6eb4106, see below). RTL freeze is
+declared at commit 2224057: the outline at 62% that the frozen RTL gives is a
+core of 52,264 um2 (about 289.2 x 180.7 um at 1.6:1) and a die of about
+53,280 um2 with the 1.08 um margin.** Figures name their runs: the quad's
+come from layout q04 (commit cd9645a) and its whole sign-off run, the top's
+from layout t02m (commit 6eb4106) and its whole sign-off run. The
+twelve-channel build carries all twelve 1080i60 channels of the encoder at 8
+lanes. At 8 lanes the engine is 164,177 cells, past what one sign-off level
+fits on the sign-off machine, so it is built as two copies of the hardened
+block `hoolock_lane_quad` (four lanes and the second broadcast stage) inside a
+top whose module is still `hoolock_fme`. The define `HOOLOCK_FME12` selects it
+(`designs/hoolock_fme12.json`). The specification derives the hierarchy, the
+quad's ports, the boundary budgets, the clock plan and the split of the drop
+between the levels (Hoolock-FME specification, section Twelve-channel build).
 
-The quad, from its routed DEF (the top has no routed DEF yet):
+The top, from its routed DEF (the quads drawn as blocks), and the quad:
+
+![top](doc/layout_fme12.png)
 
 ![quad](doc/layout_quad.png)
 
-| target | specification | quad | top and across levels | source |
+| target | specification | quad (q04) | top and across levels (t02m) | source |
 |---|---|---|---|---|
 | cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
-| clock | 1.485 GHz at SS 0.63 V 100 C | setup +26.0 ps, hold +12.3 ps over both modes and three corners | not detail-routed; after the repair at global route -162.8 ps setup and +1.7 ps hold at SS, -11.8 ps hold at FF (flow estimate) | quad sign-off run q01; top `groute.log` |
-| clock insertion, all sinks of both levels | at most 380 ps | 180.9 ps (quad alone, mean, shift SS) | 352.3 ps at SS, 276.1 at TT, 237.2 at FF over 40,792 sinks (estimate on the top's tree database before routing) | `make flat-clock` on the placed top with the routed quad |
-| clock skew, all sinks of both levels | at most 60 ps | 15.6 ps | 47.5 / 37.7 / 34.6 ps (same estimate) | as above |
-| SLVT share over both levels | at most 25% | 22.4% | 19.5% over both levels (the top at its tree stage) | `make vt-share-levels`, `final_vt_share.txt` |
-| outline | 1.6:1 at 62% over both levels' cells | 182.14 x 78.84 um (its cells at 58%) | core 316.28 x 197.91 um (1.60:1), die 63,710 um2: 51.8% by the rule, which asks for a core of 52,264 um2 | floorplan logs |
-| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.04% VDD, 0.83% VSS | not run (the top has no routed database) | quad sign-off run q01; `make ir-levels` |
-| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 67,897; detailed routing stops on 1,022 pins of the mirrored quad that lie off the M6 tracks (DRT-0073) | flow logs |
-| cells | quad about 53,000, top about 60,000 | 52,653 synthesized, 63,082 placed | 58,871 synthesized | first synthesis, `runs/sizing.rst` |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +21.4 ps, hold +13.0 ps over both modes and three corners | top alone: setup -51.1 ps at SS in func (134 endpoints, worst from the broadcast stage into `u_quad_0/patch3[130]`), hold met; flat over both levels: setup -49.25 ps, hold +4.54 ps (FF) | sign-off runs; `make flat-timing` |
+| clock insertion, all 40,792 sinks of both levels | at most 380 ps | 175.5 ps (quad alone, flow, SS) | 355.6 / 283.3 / 244.6 ps at SS / TT / FF | `make flat-clock` on both sign-off SPEFs |
+| clock skew, same sinks | at most 60 ps | 25.7 ps (flow, SS) | 62.4 / 56.1 / 53.9 ps: fails at SS | as above |
+| SLVT share over both levels | at most 25% | 22.5% | 19.6% (top 15.9%) | `make vt-share-levels` |
+| outline | 1.6:1 at 62% over both levels' cells | 182.14 x 78.84 um | core 323.73 x 202.77 um (1.60:1), die 66,785 um2: 49.1% by the rule | floorplan logs, `make check` |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 0.90% VDD, 0.89% VSS | top 2.15% VDD, 1.81% VSS at its worst points (over its 1.8% part on both rails); added at each quad's pins 1.80% / 1.58% VDD and 2.07% / 2.14% VSS (u_quad_0 / u_quad_1) | sign-off runs (the top's by group); `make ir-levels` |
+| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 17,819 edges; detailed routing stopped at its limit with 6,316 router markers, one net open | flow logs |
+| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 58,871 synthesized | first synthesis, `runs/sizing.rst` |
 
-Closed at the quad by its first whole sign-off run (`runs/signoff-quad-q01.rst`,
-on the layout of commit 43ec5eb): lock, design, size, placement, routing,
-grid, power, IR drop, equivalence, the RTL check, crossings, coverage, bench,
-mutants, electrical, parasitics, slack in both modes at three corners,
-corners, clocks, SDC, constrained, exceptions, DRC and LVS. Its two failures
-are mended in the files and were run again by group (`--only`), not in a
-whole run: the 260 quad inputs that no lane reads are listed with their
-reason, and the RTL's checks now wait for a real reset, so the gate
-simulation passes all 24 runs from random starts.
+The quad's whole sign-off run on q04 (`runs/signoff-quad-q04.rst`) gives
+SIGNOFF PASS: 26 checks pass, among them slack in both modes at three
+corners, DRC, LVS, IR drop, clocks, gate simulation, coverage (lines and
+branches 100%) and mutants (90%), in 54 minutes at `-j 4`. Its timing views
+were also written from that run's SPEF, one corner a session, but the top was
+laid out and signed off on the views from the flow's extraction.
 
-The top is not routed. Its flow reaches global routing with the tree
-repaired (+16.2 ps setup at SS on placement wires) and then overflows where
-the window streams crowd into the channel between the quads. The top had no
-whole sign-off run in this pass. Its early sign-off check passes on the
-placed design (SIGNOFF PARTIAL: lock, SDC, constrained, exceptions and taps),
-and on its placed and tree netlists the scan shift through all 16 chains of
-both levels, the four-state reset check and the equivalence with its RTL
-pass (`runs/t01-top-first-pass.rst`).
+The top's whole sign-off run on t02m (`runs/signoff-fme12-t02m.rst`) does
+not pass. Its failures, each with its cause, stand in `signoff/pending`:
+slack (setup, since the top repairs only hold at global route), parasitics
+(one open net among the router's markers), LVS and the register comparison
+(the top's GDS was merged with the quad of q03, and the scan inputs of the
+quads are rewired by the chains), and the checks that follow from the
+routing markers. The layout trials behind t02m are in
+`runs/t02-top-route.rst`.
+
+On the routed netlists of both levels, the project's own checks: the scan
+shift through all 16 chains (2,548 or 2,549 flops each, through both levels'
+netlists) passes, the four-state reset check passes, and the equivalence of
+each level's routed netlist with its RTL exits 0. The quad's floorplan check
+passes; the top's fails only on utilization (0.491 against 0.62).
 
 Open:
 
 - the top's outline is larger than the 62% rule gives, because the quads
   are 58% full inside and the top's own cells would then fill the rest far
-  beyond what the flat block routed (`runs/t01-top-first-pass.rst`); the
-  floorplan check reports the utilization as failing,
-- the channel between the quads draws 9,306 window-stream cells, which the
-  west region has no room for, and global routing overflows at the
-  channel's west mouth (`hoolock_fme12_groute_overflow` in `signoff/pending`),
+  beyond what the flat block routed; the floorplan check reports the
+  utilization as failing,
+- global routing of the top overflows at the channel's west mouth, which
+  the window streams' nets cross, and in the decoder region at the channel's
+  east end (`hoolock_fme12_groute_overflow`), and detailed routing leaves
+  6,316 markers,
+- setup at the top (-51.1 ps in sign-off, -49.25 ps flat) and the clock
+  skew over both levels at SS (62.4 ps against 60),
+- the quad's mutants pass at 90% (27 of 30 caught and 2 proved equivalent),
+  and the survivor, a stuck bit in a sum of path B's horizontal filter, has
+  no test that kills it yet,
 - the top drives 260 quad pins that no lane reads from its first broadcast
   stage, registers that serve no function,
 - the sign-off command cannot tighten the quad's drop bar to its part
   (tool: the locked limits set `ir_drop_pct` and a configuration may not set
-  it again), so `make ir-levels` holds each part and the sum,
-- the quad's views were written from the flow's extraction, and views from
-  its sign-off SPEF (`make views LEVEL=hoolock_lane_quad FLOW_SPEF=...`) were
-  written but not yet used by the top.
+  it again, tried again with version 1.6d); `make ir-levels` adds the two
+  levels' drops at each quad's supply pins and holds the sum to 3%, but
+  checks neither part against its share, and the top's own drop (2.15% on
+  VDD, 1.81% on VSS) is over its 1.8%,
+- the top is not yet laid out on the quad's views from its sign-off SPEF.
+
+The six-channel build is unchanged by this pass: `make digests` on the flow
+of commit 6eb4106 (whose place and global-route scripts the quad and the top
+now tune through their own settings) gives the routed DEF
+(`e142b6c29bae0129...145cafda`), the netlist (`e147ecb526dc79e7...83833a17`)
+and the GDS without dates (`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
 
 `make signoff-fme12` builds both levels from a clean checkout, runs each
 level's sign-off run (the quad first, its views from that run's SPEF) and the
 project's own checks across the levels. `make ci` takes both levels through
-detailed routing.
+detailed routing to their GDS.
 
 ## Targets and results
 
