@@ -65,14 +65,18 @@ branches 100%) and mutants (90%), in 54 minutes at `-j 4`. Its timing views
 were also written from that run's SPEF, one corner a session, but the top was
 laid out and signed off on the views from the flow's extraction.
 
-The top's whole sign-off run on t02m (`runs/signoff-fme12-t02m.rst`) does
-not pass. Its failures, each with its cause, stand in `signoff/pending`:
-slack (setup, since the top repairs only hold at global route), parasitics
-(one open net among the router's markers), LVS and the register comparison
-(the top's GDS was merged with the quad of q03, and the scan inputs of the
-quads are rewired by the chains), and the checks that follow from the
-routing markers. The layout trials behind t02m are in
-`runs/t02-top-route.rst`.
+The top's whole sign-off run on t02m (`runs/signoff-fme12-t02m.rst`, 80
+minutes at `-j 4`) gives SIGNOFF FAIL: 19 checks pass, among them bench,
+gate simulation, coverage, mutants, electrical, clocks, SDC, exceptions and
+the goals (448 cycles a macroblock at 8 lanes). Its failures, each with its
+cause, stand in `signoff/pending`: slack (setup, since the top repairs only
+hold at global route), routing, parasitics and DRC (the router's 6,316
+markers, one net open), LVS (the top's GDS was merged with the quad of q03),
+and equiv and rtl (the quads' scan inputs, tied low in the RTL, are driven by
+the top's chains). Power, drop and the level check stopped with an error
+because the quad's run beside it had emptied the quad's report; run again by
+group after it, they pass (134.25 mW at TT on the workload run). The layout
+trials behind t02m are in `runs/t02-top-route.rst`.
 
 On the routed netlists of both levels, the project's own checks: the scan
 shift through all 16 chains (2,548 or 2,549 flops each, through both levels'
