@@ -96,6 +96,10 @@ Open:
   6,316 markers,
 - setup at the top (-51.1 ps in sign-off, -49.25 ps flat) and the clock
   skew over both levels at SS (62.4 ps against 60),
+- the sign-off command cannot list the quads' scan inputs as inserted
+  (tool: `[[inserted]]` takes ports only, tried with `u_quad_*/scan_in*`),
+  so its equiv check fails on them; `make equiv` on both routed netlists and
+  the scan shift through both levels stand in,
 - the quad's mutants pass at 90% (27 of 30 caught and 2 proved equivalent),
   and the survivor, a stuck bit in a sum of path B's horizontal filter, has
   no test that kills it yet,
