@@ -140,3 +140,14 @@ On the routed netlists: the scan shift through all 16 chains of both levels (2,5
 1,457 or 1,458 in the top) passed, as did the quad's own 8 chains; the four-state reset check passed;
 equivalence of each level's routed netlist with its RTL exited 0 (top 34 s, quad 67 s). The quad's
 floorplan check passed (0 failed).
+
+The top on the quad of q04 (t02n)
+---------------------------------
+
+t02n is t02m laid out again, unchanged, on the views of q04, as a clean build and CI make it. The small
+changes of the quad's timing moved the tree: the top's registers' mean arrival came 34 ps later (361.5
+against 327.4 ps), and the port budgets, which count from it, left the reset input's path through the
+synchronizer bypass -141.0 ps short after the tree's repair (t02m: +4.3 ps). Global routing overflowed on
+12,985 edges with -195.3 ps setup, and detailed routing ended at its limit with 27 router markers, against
+6,316 in t02m. On the flow's extraction: -151.5 ps setup at SS, +1.5 ps hold at FF. No sign-off run was
+made of t02n.
