@@ -37,6 +37,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# HARDENED BLOCK CLOCK PINS
+# A hardened block's registers lie behind its own tree, so the builder would balance its clock pin early by that
+# insertion and set the whole tree later to reach it: the quads of q04 put the top's registers 34 ps later than
+# those of q03 did. The pins come off the net here, the tree is built over the level's own sinks, and the
+# block's script hangs them on that tree at the arrival that centres the block's registers on the level's.
+set block_clock_nets {}
+if {[info exists block_clock_script]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [lsearch -exact $macro_masters [$master getName]] >= 0} continue
+        set pin [$inst findITerm clk]
+        if {$pin eq "NULL" || [$pin getNet] eq "NULL"} { error "cts: no clock net at [$inst getName]/clk" }
+        dict set block_clock_nets $inst [[$pin getNet] getName]
+        $pin disconnect
+    }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $cts_root -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_options
 

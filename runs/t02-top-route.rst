@@ -151,3 +151,41 @@ synchronizer bypass -141.0 ps short after the tree's repair (t02m: +4.3 ps). Glo
 12,985 edges with -195.3 ps setup, and detailed routing ended at its limit with 27 router markers, against
 6,316 in t02m. On the flow's extraction: -151.5 ps setup at SS, +1.5 ps hold at FF. No sign-off run was
 made of t02n.
+
+The tree over the top's own sinks (t02o)
+----------------------------------------
+
+In t02n the tree builder took the quads' clock pins as sinks to be reached early by the insertion of their
+views (about 157 ps at SS), and set the whole tree later to reach them: its insertion on the flow's
+extraction of the routed top was 386.4 ps at SS, over the limit of 380 ps, and ``make ci`` stopped on it.
+In t02o (the flow of the commit that follows 7e7dcb6, on the quad of q04) the tree script takes the
+quads' clock pins off the net before the tree is built, and the quads' script hangs them afterwards, by a
+buffer of their own between them, on the tree net that centres their registers nearest the top's: of five
+nets tried within reach, ``clknet_2_0__f_clk`` (130.4 ps at SS, 35.8 um from the buffer) put the quads'
+registers at 329.9 ps against the top's mean of 341.8 ps, within the tolerance of 12 ps, with no delay
+buffer. Every other stage and setting is that of t02n, with 8 threads.
+
+=====================================  ===========================================================
+stage                                  figure
+=====================================  ===========================================================
+tree, repaired                         +16.0 ps setup at SS, +9.7 ps hold at FF (placement wires);
+                                       t02n: -141.0 ps on the reset input's path
+global route                           13,015 gcell edges over after the hold repair; -109.1 ps
+                                       setup at SS, -16.5 ps hold at FF (RSZ-0064: the repair left
+                                       scan hops in the window streams)
+detailed route                         stopped at its limit of 1,500 s with 11 router markers;
+                                       0 antenna violations
+extracted (flow)                       -108.8 ps setup at SS (TNS -2,758.8 ps), -4.3 ps hold at FF
+                                       (two endpoints, TNS -5.9 ps)
+clock (flow extraction, 23,328 sinks)  insertion 363.5 / 287.9 / 250.0 ps, skew 50.6 / 41.7 / 42.0
+                                       ps at SS / TT / FF; each quad's clk pin at 162.2 / 132.1 /
+                                       115.7 ps against the registers' mean of 334.2 / 263.6 /
+                                       225.1 ps
+=====================================  ===========================================================
+
+The worst setup path runs from ``broadcast[1][461]`` to ``u_quad_1/patch1[109]`` through two BUFx2 cells
+that the hold repair left on a long wire (116.5 and 179.9 ps). The other misses are within 50 ps, most of
+them into the quads' west pins. The two hold misses are scan hops from a register's QN straight to the
+next one's SI (``g_win_stream[3].u_win_stream.g_fill[2]``), whose clocks come from two leaves 46 ps apart
+at FF. Both stand in ``signoff/pending`` (``hoolock_fme12_routed_setup_ss``,
+``hoolock_fme12_routed_hold``). No sign-off run was made of t02o in this record.

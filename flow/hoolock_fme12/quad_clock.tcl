@@ -84,11 +84,12 @@ if {[llength $registers] == 0} { error "cts: no register timed for the quads" }
 set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 
 # HANGING
-# The tree builder hangs the quads' pins early by their views' insertion. At a larger outline it once hung both
-# on one leaf with the top's registers (342 ps from the root, a slew of 219 ps), so that the quads' registers came
-# 122 ps after the top's. Pins left late like that are taken off the tree and driven by a buffer of their own
-# between them, which hangs on the tree net that brings the quads' registers nearest the top's. A tree net left
-# without a load goes, with its driver.
+# The quads' pins come to this script off the tree (see the tree script), or, where it left them on it, hung by
+# the tree builder early by their views' insertion. At a larger outline the builder once hung both on one leaf
+# with the top's registers (342 ps from the root, a slew of 219 ps), so that the quads' registers came 122 ps
+# after the top's. Pins off the tree, or left late like that, are driven by a buffer of their own between them,
+# which hangs on the tree net that brings the quads' registers nearest the top's. A tree net left without a load
+# goes, with its driver.
 proc drop_dangling {net} {
     while {$net ne "NULL"} {
         foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return } }
@@ -102,9 +103,13 @@ proc drop_dangling {net} {
         set net $above
     }
 }
-lassign [quad_pins] pins centre
-if {$centre > $register_mean + $quad_clock_tolerance} {
-    set old_net [[[lindex $quads 0] findITerm clk] getNet]
+set old_net [[[lindex $quads 0] findITerm clk] getNet]
+set off_tree [expr {$old_net eq "NULL"}]
+foreach inst $quads {
+    if {([[$inst findITerm clk] getNet] eq "NULL") != $off_tree} { error "cts: only some quads' clock pins are on a net" }
+}
+if {!$off_tree} { lassign [quad_pins] pins centre }
+if {$off_tree || $centre > $register_mean + $quad_clock_tolerance} {
     set hang_master [[ord::get_db] findMaster $quad_delay_buffer]
     set hang_buffer [odb::dbInst_create $block $hang_master clkbuf_quads_hang]
     set hang_net [odb::dbNet_create $block clknet_quads_hang]
@@ -116,10 +121,10 @@ if {$centre > $register_mean + $quad_clock_tolerance} {
         lassign [$pin getAvgXY] found x y
         lappend xs $x
         lappend ys $y
-        $pin disconnect
+        if {!$off_tree} { $pin disconnect }
         $pin connect $hang_net
     }
-    drop_dangling $old_net
+    if {!$off_tree} { drop_dangling $old_net }
     set hang_x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set hang_y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
     [$hang_buffer findITerm Y] connect $hang_net
