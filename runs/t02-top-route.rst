@@ -158,7 +158,7 @@ The tree over the top's own sinks (t02o)
 In t02n the tree builder took the quads' clock pins as sinks to be reached early by the insertion of their
 views (about 157 ps at SS), and set the whole tree later to reach them: its insertion on the flow's
 extraction of the routed top was 386.4 ps at SS, over the limit of 380 ps, and ``make ci`` stopped on it.
-In t02o (the flow of the commit that follows 7e7dcb6, on the quad of q04) the tree script takes the
+In t02o (commit e2e3266, on the quad of q04) the tree script takes the
 quads' clock pins off the net before the tree is built, and the quads' script hangs them afterwards, by a
 buffer of their own between them, on the tree net that centres their registers nearest the top's: of five
 nets tried within reach, ``clknet_2_0__f_clk`` (130.4 ps at SS, 35.8 um from the buffer) put the quads'

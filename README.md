@@ -65,6 +65,16 @@ branches 100%) and mutants (90%), in 54 minutes at `-j 4`. Its timing views
 were also written from that run's SPEF, one corner a session, but the top was
 laid out and signed off on the views from the flow's extraction.
 
+Since commit e2e3266 the top's tree is built over the top's own sinks and
+the quads' clock pins are hung on it afterwards (layout t02o, as `make ci`
+builds it on the quad of q04, `runs/t02-top-route.rst`). On the flow's
+extraction of t02o: tree insertion 363.5 / 287.9 / 250.0 ps and skew 50.6 /
+41.7 / 42.0 ps at SS / TT / FF over the top's 23,328 sinks (t02n, the layout
+before it: 386.4 ps at SS, over 380), setup -108.8 ps at SS (TNS -2,758.8
+ps), hold -4.3 ps at FF on two scan hops, 13,015 gcell edges over at global
+route and 11 router markers. No sign-off run has been made of t02o; the
+figures of the table above remain those of t02m.
+
 The top's whole sign-off run on t02m (`runs/signoff-fme12-t02m.rst`, 80
 minutes at `-j 4`) gives SIGNOFF FAIL: 19 checks pass, among them bench,
 gate simulation, coverage, mutants, electrical, clocks, SDC, exceptions and
@@ -93,9 +103,11 @@ Open:
 - global routing of the top overflows at the channel's west mouth, which
   the window streams' nets cross, and in the decoder region at the channel's
   east end (`hoolock_fme12_groute_overflow`), and detailed routing leaves
-  6,316 markers,
-- setup at the top (-51.1 ps in sign-off, -49.25 ps flat) and the clock
-  skew over both levels at SS (62.4 ps against 60),
+  router markers (6,316 on t02m, 11 on t02o),
+- setup at the top (-51.1 ps in sign-off and -49.25 ps flat on t02m;
+  -108.8 ps on the flow's extraction of t02o), hold at FF on t02o (-4.3 ps,
+  two scan hops), and the clock skew over both levels at SS on t02m (62.4 ps
+  against 60; not yet measured across the levels on t02o),
 - the sign-off command cannot list the quads' scan inputs as inserted
   (tool: `[[inserted]]` takes ports only, tried with `u_quad_*/scan_in*`),
   so its equiv check fails on them; `make equiv` on both routed netlists and
@@ -114,8 +126,8 @@ Open:
 - the top is not yet laid out on the quad's views from its sign-off SPEF.
 
 The six-channel build is unchanged by this pass: `make digests` on the flow
-of commit 6eb4106 (whose place and global-route scripts the quad and the top
-now tune through their own settings) gives the routed DEF
+of commit e2e3266 (whose place, tree and global-route scripts the quad and
+the top now tune through their own settings) gives the routed DEF
 (`e142b6c29bae0129...145cafda`), the netlist (`e147ecb526dc79e7...83833a17`)
 and the GDS without dates (`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
 
