@@ -39,10 +39,10 @@ report = "build/signoff/hoolock_lane_quad/report.json"
 
 # TEST LOGIC
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_quad_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after global placement, and the test controls are held off in functional operation"
+reason = "the scan chains are stitched after global placement, and the test controls are held off in functional operation; the quads' scan inputs, tied low in the RTL, are driven by the top's chains in the layout and are held low for the comparison"
 
 # CROSSINGS
 [[crossing]]

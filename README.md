@@ -108,10 +108,11 @@ Open:
   -108.8 ps on the flow's extraction of t02o), hold at FF on t02o (-4.3 ps,
   two scan hops), and the clock skew over both levels at SS on t02m (62.4 ps
   against 60; not yet measured across the levels on t02o),
-- the sign-off command cannot list the quads' scan inputs as inserted
-  (tool: `[[inserted]]` takes ports only, tried with `u_quad_*/scan_in*`),
-  so its equiv check fails on them; `make equiv` on both routed netlists and
-  the scan shift through both levels stand in,
+- the sign-off command's rtl check on the top (t02m: the quads' scan
+  inputs and 171 scheduler registers undecided beside them); its equiv
+  check now holds the quads' scan inputs low as the RTL ties them
+  (`[[inserted]] hold`, since `ports` takes top ports only) and passes on
+  t02o (`signoff run --only equiv`, 53 s),
 - the quad's mutants pass at 90% (27 of 30 caught and 2 proved equivalent),
   and the survivor, a stuck bit in a sum of path B's horizontal filter, has
   no test that kills it yet,
