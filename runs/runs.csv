@@ -43,3 +43,4 @@ t02i-top-share-053,319019b and working tree,groute,-346.7,-254827.1,-53.2,95732,
 t02l-top-hold-repair,319019b and working tree,groute,-107.7,-17995.1,-13.5,15996,,65643,
 t02m-top-route,6eb4106,route,-67.0,-2456.8,3.3,17819,6316,65643,
 t02o-top-tree-own-sinks,e2e3266,route,-108.8,-2758.8,-4.3,13015,11,65643,
+t02p-top-signoff-views,3f941df,route,-60.5,-2029.5,-5.9,11996,2184,65643,

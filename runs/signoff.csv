@@ -17,18 +17,19 @@ hoolock_fme,timed_endpoints,121695
 hoolock_fme,wire_length_um,734385
 hoolock_fme12,bench_cycles_per_mb,448
 hoolock_fme12,bench_lanes,8
-hoolock_fme12,cell_area_um2,16445
+hoolock_fme12,cell_area_um2,16506.6
 hoolock_fme12,core_area_um2,65642.7
 hoolock_fme12,die_area_um2,66784.6
 hoolock_fme12,excepted_endpoints,4
 hoolock_fme12,exceptions,6
-hoolock_fme12,hold_slack_ns,0.004607
+hoolock_fme12,hold_slack_ns,-0.008224
 hoolock_fme12,max_delays_ns,0.6734
 hoolock_fme12,period_ns,0.6734
-hoolock_fme12,setup_slack_ns,-0.051132
+hoolock_fme12,power_mw,134.599
+hoolock_fme12,setup_slack_ns,-0.041898
 hoolock_fme12,synth_cells,58857
 hoolock_fme12,timed_endpoints,102927
-hoolock_fme12,wire_length_um,1.20539e+06
+hoolock_fme12,wire_length_um,1.20641e+06
 hoolock_lane_quad,bench_cycles_per_mb,448
 hoolock_lane_quad,bench_lanes,8
 hoolock_lane_quad,cell_area_um2,8892.75

@@ -189,3 +189,34 @@ them into the quads' west pins. The two hold misses are scan hops from a registe
 next one's SI (``g_win_stream[3].u_win_stream.g_fill[2]``), whose clocks come from two leaves 46 ps apart
 at FF. Both stand in ``signoff/pending`` (``hoolock_fme12_routed_setup_ss``,
 ``hoolock_fme12_routed_hold``). No sign-off run was made of t02o in this record.
+
+The top on the quad's sign-off views (t02p)
+-------------------------------------------
+
+``make signoff-fme12`` on commit 3f941df ran the quad's whole sign-off run on q04 again (SIGNOFF PASS, the
+figures of ``runs/signoff-quad-q04.rst`` unchanged), wrote the quad's timing views from that run's SPEF, one
+corner a session, and laid the top out on them (t02p), with the flow of t02o and 8 threads.
+
+=====================================  ===========================================================
+stage                                  figure
+=====================================  ===========================================================
+tree, repaired                         +0.2 ps setup at SS, +9.2 ps hold at FF (placement wires);
+                                       the quads hang on ``clknet_2_0__f_clk`` (42.7 um away),
+                                       their registers at 341.3 ps against the top's 339.2 ps
+global route                           11,996 gcell edges over after the hold repair; -111.5 ps
+                                       setup at SS, -24.8 ps hold at FF
+detailed route                         stopped at its limit of 1,500 s with 2,184 router markers;
+                                       0 antenna violations
+extracted (flow)                       -60.5 ps setup at SS (TNS -2,029.5 ps), -5.9 ps hold at FF
+                                       (TNS -15.4 ps)
+clock (flow extraction, 23,328 sinks)  insertion 375.3 / 300.7 / 260.8 ps, skew 66.9 / 60.0 / 57.5
+                                       ps at SS / TT / FF: over the skew limit at SS and TT
+=====================================  ===========================================================
+
+``make signoff-fme12`` stopped at the top's clock report at SS, so the GDS, the picture, the top's sign-off
+run and the checks that follow were run by hand on t02p. The latest registers (up to 401.7 ps late at SS)
+are those of window stream 3 behind its clock gates, whose leaf buffers lie between (98, 5) and (161, 93)
+um: the tree builder balances gated branches coarsely, and a gate whose registers are spread that far gets a
+long branch (read from a timing session on t02p's routed database, the 300 latest registers and their
+leaves). In t02o the same registers came within the limit (skew 50.6 ps). The miss stands in
+``signoff/pending`` as ``hoolock_fme12_routed_clock``.

@@ -24,13 +24,16 @@ record. The layout is r22, the same as release 1.0.
 ## Twelve-channel build
 
 **Status: first pass, not signed off. Both levels are routed with their GDS
-and had a whole sign-off run each: the quad gives SIGNOFF PASS (commit
-cd9645a), the top does not (commit 6eb4106, see below). RTL freeze is
-declared at commit 2224057: the outline at 62% that the frozen RTL gives is a
-core of 52,264 um2 (about 289.2 x 180.7 um at 1.6:1) and a die of about
-53,280 um2 with the 1.08 um margin.** Figures name their runs: the quad's
-come from layout q04 (commit cd9645a) and its whole sign-off run, the top's
-from layout t02m (commit 6eb4106) and its whole sign-off run. The
+and had a whole sign-off run each on commit 3f941df: the quad gives SIGNOFF
+PASS, the top SIGNOFF FAIL (see below). RTL freeze is declared at commit
+2224057: the outline at 62% that the frozen RTL gives is a core of 52,264
+um2 (about 289.2 x 180.7 um at 1.6:1) and a die of about 53,280 um2 with the
+1.08 um margin.** Figures name their runs: the quad's come from layout q04
+(its flow unchanged since commit cd9645a) and its whole sign-off run on
+3f941df, the top's from layout t02p (commit 3f941df, laid out on the quad's
+views from that run's SPEF) and its whole sign-off run. `make ci` builds the
+top on the views from the flow's extraction instead (layout t02o, figures
+below). The
 twelve-channel build carries all twelve 1080i60 channels of the encoder at 8
 lanes. At 8 lanes the engine is 164,177 cells, past what one sign-off level
 fits on the sign-off machine, so it is built as two copies of the hardened
@@ -46,53 +49,57 @@ The top, from its routed DEF (the quads drawn as blocks), and the quad:
 
 ![quad](doc/layout_quad.png)
 
-| target | specification | quad (q04) | top and across levels (t02m) | source |
+| target | specification | quad (q04) | top and across levels (t02p) | source |
 |---|---|---|---|---|
 | cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
-| clock | 1.485 GHz at SS 0.63 V 100 C | setup +21.4 ps, hold +13.0 ps over both modes and three corners | top alone: setup -51.1 ps at SS in func (134 endpoints, worst from the broadcast stage into `u_quad_0/patch3[130]`), hold met; flat over both levels: setup -49.25 ps, hold +4.54 ps (FF) | sign-off runs; `make flat-timing` |
-| clock insertion, all 40,792 sinks of both levels | at most 380 ps | 175.5 ps (quad alone, flow, SS) | 355.6 / 283.3 / 244.6 ps at SS / TT / FF | `make flat-clock` on both sign-off SPEFs |
-| clock skew, same sinks | at most 60 ps | 25.7 ps (flow, SS) | 62.4 / 56.1 / 53.9 ps: fails at SS | as above |
-| SLVT share over both levels | at most 25% | 22.5% | 19.6% (top 15.9%) | `make vt-share-levels` |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +21.4 ps, hold +13.0 ps over both modes and three corners | top alone: setup -41.9 ps at SS in func (88 endpoints, worst from the command decoder into the candidate generator), hold -8.2 ps at FF (10 endpoints, scan hops); flat over both levels: setup -41.83 ps (SS), hold -8.25 ps (FF) | sign-off runs; `make flat-timing` |
+| clock insertion, all 40,792 sinks of both levels | at most 380 ps | 175.5 ps (quad alone, flow, SS) | 379.02 / 301.52 / 261.92 ps at SS / TT / FF | `make flat-clock` on both sign-off SPEFs |
+| clock skew, same sinks | at most 60 ps | 25.7 ps (flow, SS) | 68.94 / 58.96 / 56.72 ps: fails at SS | as above |
+| SLVT share over both levels | at most 25% | 22.5% | 19.4% (top 15.5%) | `make vt-share-levels` |
 | outline | 1.6:1 at 62% over both levels' cells | 182.14 x 78.84 um | core 323.73 x 202.77 um (1.60:1), die 66,785 um2: 49.1% by the rule | floorplan logs, `make check` |
-| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 0.90% VDD, 0.89% VSS | top 2.15% VDD, 1.81% VSS at its worst points (over its 1.8% part on both rails); added at each quad's pins 1.80% / 1.58% VDD and 2.07% / 2.14% VSS (u_quad_0 / u_quad_1) | sign-off runs (the top's by group); `make ir-levels` |
-| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 17,819 edges; detailed routing stopped at its limit with 6,316 router markers, one net open | flow logs |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 0.90% VDD, 0.89% VSS | top 2.12% VDD, 2.05% VSS at its worst pins (over its 1.8% part on both rails); added at each quad's pins 1.80% / 1.58% VDD and 2.07% / 2.14% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
+| power | none set | 25.27 mW at TT | 134.60 mW at TT, both quads included | sign-off runs, workload activity |
+| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 11,996 edges; detailed routing stopped at its limit with 2,184 router markers at the channel's west mouth | flow logs |
 | cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 58,871 synthesized | first synthesis, `runs/sizing.rst` |
 
-The quad's whole sign-off run on q04 (`runs/signoff-quad-q04.rst`) gives
-SIGNOFF PASS: 26 checks pass, among them slack in both modes at three
-corners, DRC, LVS, IR drop, clocks, gate simulation, coverage (lines and
-branches 100%) and mutants (90%), in 54 minutes at `-j 4`. Its timing views
-were also written from that run's SPEF, one corner a session, but the top was
-laid out and signed off on the views from the flow's extraction.
+The quad's whole sign-off run on q04 (`runs/signoff-quad-q04.rst`; run again
+on 3f941df with the same figures, 31 minutes at `-j 4`) gives SIGNOFF PASS:
+26 checks pass, among them slack in both modes at three corners, DRC, LVS,
+IR drop, clocks, gate simulation, coverage (lines and branches 100%) and
+mutants (90%).
+
+The top's whole sign-off run on t02p (`runs/signoff-fme12-t02p.rst`, 56
+minutes at `-j 4`) gives SIGNOFF FAIL: 21 checks pass, among them equiv,
+rtl, the cell comparison of LVS, power, IR, levels, bench, gate simulation,
+coverage, mutants, SDC, exceptions and the goals (448 cycles a macroblock at
+8 lanes). Open on rows of `signoff/pending`: slack, routing, DRC and LVS (232
+shorts, all from the router's markers at the channel's west mouth). Failed
+and now listed: electrical (one quad input's slew, two command inputs
+without a port buffer) and clocks (94.8 ps of clock slew at TT at three
+registers of window stream 3). Two rows of the run on t02m (rtl,
+parasitics) had nothing left under them and were removed. `make
+signoff-fme12` itself stopped at the top's clock report (skew 66.9 ps at SS
+on the flow's extraction, `hoolock_fme12_routed_clock`); the rest of its
+steps were run by hand in its order. The first run, on t02m, is in
+`runs/signoff-fme12-t02m.rst`, and the layout trials in
+`runs/t02-top-route.rst`.
 
 Since commit e2e3266 the top's tree is built over the top's own sinks and
-the quads' clock pins are hung on it afterwards (layout t02o, as `make ci`
-builds it on the quad of q04, `runs/t02-top-route.rst`). On the flow's
-extraction of t02o: tree insertion 363.5 / 287.9 / 250.0 ps and skew 50.6 /
-41.7 / 42.0 ps at SS / TT / FF over the top's 23,328 sinks (t02n, the layout
-before it: 386.4 ps at SS, over 380), setup -108.8 ps at SS (TNS -2,758.8
-ps), hold -4.3 ps at FF on two scan hops, 13,015 gcell edges over at global
-route and 11 router markers. No sign-off run has been made of t02o; the
-figures of the table above remain those of t02m.
+the quads' clock pins are hung on it afterwards, on the tree net that
+centres the quads' registers on the top's. On t02o, as `make ci` builds it on
+the quad of q04 (the flow's extraction): tree insertion 363.5 / 287.9 /
+250.0 ps and skew 50.6 / 41.7 / 42.0 ps at SS / TT / FF over the top's
+23,328 sinks (t02n, the layout before it: 386.4 ps at SS, over 380, where
+CI stopped), setup -108.8 ps at SS (TNS -2,758.8 ps), hold -4.3 ps at FF on
+two scan hops, 13,015 gcell edges over at global route and 11 router
+markers. No sign-off run was made of t02o.
 
-The top's whole sign-off run on t02m (`runs/signoff-fme12-t02m.rst`, 80
-minutes at `-j 4`) gives SIGNOFF FAIL: 19 checks pass, among them bench,
-gate simulation, coverage, mutants, electrical, clocks, SDC, exceptions and
-the goals (448 cycles a macroblock at 8 lanes). Its failures, each with its
-cause, stand in `signoff/pending`: slack (setup, since the top repairs only
-hold at global route), routing, parasitics and DRC (the router's 6,316
-markers, one net open), LVS (the top's GDS was merged with the quad of q03),
-and equiv and rtl (the quads' scan inputs, tied low in the RTL, are driven by
-the top's chains). Power, drop and the level check stopped with an error
-because the quad's run beside it had emptied the quad's report; run again by
-group after it, they pass (134.25 mW at TT on the workload run). The layout
-trials behind t02m are in `runs/t02-top-route.rst`.
-
-On the routed netlists of both levels, the project's own checks: the scan
-shift through all 16 chains (2,548 or 2,549 flops each, through both levels'
-netlists) passes, the four-state reset check passes, and the equivalence of
-each level's routed netlist with its RTL exits 0. The quad's floorplan check
-passes; the top's fails only on utilization (0.491 against 0.62).
+On the routed netlists of both levels (t02p and q04), the project's own
+checks: the scan shift through all 16 chains (2,548 or 2,549 flops each,
+through both levels' netlists) passes, the four-state reset check passes,
+and the equivalence of each level's routed netlist with its RTL exits 0.
+The quad's floorplan check passes; the top's fails only on utilization
+(0.491 against 0.62). CI runs the same checks on t02o.
 
 Open:
 
@@ -103,16 +110,18 @@ Open:
 - global routing of the top overflows at the channel's west mouth, which
   the window streams' nets cross, and in the decoder region at the channel's
   east end (`hoolock_fme12_groute_overflow`), and detailed routing leaves
-  router markers (6,316 on t02m, 11 on t02o),
-- setup at the top (-51.1 ps in sign-off and -49.25 ps flat on t02m;
-  -108.8 ps on the flow's extraction of t02o), hold at FF on t02o (-4.3 ps,
-  two scan hops), and the clock skew over both levels at SS on t02m (62.4 ps
-  against 60; not yet measured across the levels on t02o),
-- the sign-off command's rtl check on the top (t02m: the quads' scan
-  inputs and 171 scheduler registers undecided beside them); its equiv
-  check now holds the quads' scan inputs low as the RTL ties them
-  (`[[inserted]] hold`, since `ports` takes top ports only) and passes on
-  t02o (`signoff run --only equiv`, 53 s),
+  router markers there (2,184 on t02p, 11 on t02o), with the shorts and
+  rule violations of the routing, DRC and LVS checks,
+- setup at the top (-41.9 ps in sign-off on t02p, -41.83 ps flat; -108.8
+  ps on the flow's extraction of t02o) and hold at FF on scan hops (-8.2 ps
+  on t02p, -4.3 ps on t02o), which the top's hold repair at global route
+  leaves after its second route,
+- the top's clock: window stream 3's gated branches take its skew to 66.9
+  ps at SS on t02p (68.94 ps over both levels) and a clock slew of 94.8 ps
+  at three registers; t02o is within at the top,
+- two command inputs without a port buffer and one quad input over its
+  slew limit on t02p; the top's flow does not yet keep its port buffers
+  from the repairs as the quad's does,
 - the quad's mutants pass at 90% (27 of 30 caught and 2 proved equivalent),
   and the survivor, a stuck bit in a sum of path B's horizontal filter, has
   no test that kills it yet,
@@ -120,11 +129,14 @@ Open:
   stage, registers that serve no function,
 - the sign-off command cannot tighten the quad's drop bar to its part
   (tool: the locked limits set `ir_drop_pct` and a configuration may not set
-  it again, tried again with version 1.6d); `make ir-levels` adds the two
-  levels' drops at each quad's supply pins and holds the sum to 3%, but
-  checks neither part against its share, and the top's own drop (2.15% on
-  VDD, 1.81% on VSS) is over its 1.8%,
-- the top is not yet laid out on the quad's views from its sign-off SPEF.
+  it again, tried again with version 1.6d on 2026-12-24); `make ir-levels`
+  adds the two levels' drops at each quad's supply pins and holds the sum to
+  3%, but checks neither part against its share, and the top's own drop
+  (2.12% on VDD, 2.05% on VSS on t02p) is over its 1.8%.
+
+The sign-off command's equiv check on the top now holds the quads' scan
+inputs low, as the RTL ties them (`[[inserted]] hold` takes instance pins,
+where `ports` takes top ports only), and passes.
 
 The six-channel build is unchanged by this pass: `make digests` on the flow
 of commit e2e3266 (whose place, tree and global-route scripts the quad and
