@@ -30,8 +30,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # BROADCAST
-# The top's first broadcast stage drives these pins across the gap between the streams and the quad, and the quad
-# registers them at its west edge.
+# The streams' patch registers and the scheduler's beat registers drive these pins across the top's west region,
+# and the quad registers them at its west edge.
 set broadcast [get_ports {beat_valid beat_first beat_t[*] patch0[*] patch1[*] patch2[*] patch3[*] cur[*]}]
 set_input_delay {*}$outside -max 400 $broadcast
 set_input_delay {*}$outside -min 0 $broadcast

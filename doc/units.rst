@@ -16,9 +16,10 @@ Conventions
   cycle S + 1 + t, together with the scheduler's ``beat_valid``,
   ``beat_first`` (t = 0) and ``beat_t``. The top adds the same number of
   repeater stages (``BROADCAST_STAGES``) to patches, current samples and beat
-  signals on their way to the lanes. Lane parameters and bests change once a
-  wave, at least eight cycles after the lanes have taken them, so each goes
-  to the lanes straight from its own register.
+  signals on their way to the lanes. In the twelve-channel build that stage
+  is each quad's register at its west pins. Lane parameters and bests change
+  once a wave, at least eight cycles after the lanes have taken them, so
+  each goes to the lanes straight from its own register.
 - SRAM wrappers return read data in the second cycle after ``rd_en``
   (the macro's output register, then the capture flip-flop beside it).
   A write and a read in the same cycle never happen, and the wrappers

@@ -436,14 +436,19 @@ module hoolock_fme
   // Beats and patches take the same repeater stages. The lane parameters and the bests go to the lanes straight
   // from their registers in the candidate generator and the compare unit, which is their one stage. Both change
   // once a wave, eight or more cycles after the lanes have taken them.
-  localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
-`ifdef HOOLOCK_FME12
-  localparam int TOP_STAGES = BROADCAST_STAGES - 1;    // the quads hold the last stage
-`else
-  localparam int TOP_STAGES = BROADCAST_STAGES;
-`endif
-
   logic [RECORDS*COST_WIDTH-1:0] best;
+
+`ifdef HOOLOCK_FME12
+  // The quads hold the one broadcast stage at their west pins, so the streams' patch registers drive both quads'
+  // pins, as they drive the flat build's stage. Only the bits that the lanes read go to the quads.
+  logic [FORWARD_WIDTH-1:0] forward_patch [2];
+
+  assign forward_patch[0] = forward_pack(patch[0]);
+  assign forward_patch[1] = forward_pack(patch[1]);
+`else
+  localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
+  localparam int TOP_STAGES = BROADCAST_STAGES;
+
   logic [BROADCAST_WIDTH-1:0]    broadcast [TOP_STAGES + 1];
   logic                          lane_beat_valid;
   logic                          lane_beat_first;
@@ -461,6 +466,7 @@ module hoolock_fme
 
   assign {lane_beat_valid, lane_beat_first, lane_beat_t, lane_patch[3], lane_patch[2], lane_patch[1],
           lane_patch[0], lane_cur} = broadcast[TOP_STAGES];
+`endif
 
   // LANES
   logic [LANES-1:0]                        result_valid;
@@ -481,14 +487,14 @@ module hoolock_fme
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (quad_scan_out[0]),
-    .beat_valid   (lane_beat_valid),
-    .beat_first   (lane_beat_first),
-    .beat_t       (lane_beat_t),
-    .patch0       (lane_patch[0]),
-    .patch1       (lane_patch[1]),
-    .patch2       (lane_patch[2]),
-    .patch3       (lane_patch[3]),
-    .cur          (lane_cur),
+    .beat_valid   (beat_valid),
+    .beat_first   (beat_first),
+    .beat_t       (beat_t),
+    .patch0       (forward_patch[0]),
+    .patch1       (forward_patch[1]),
+    .patch2       (patch[2]),
+    .patch3       (patch[3]),
+    .cur          (cur_samples),
     .param        (params[0 +: QUAD_LANES*PARAM_WIDTH]),
     .best         (best),
     .result_valid (result_valid[0 +: QUAD_LANES]),
@@ -502,14 +508,14 @@ module hoolock_fme
     .scan_en      (scan_en),
     .scan_in      ('0),
     .scan_out     (quad_scan_out[1]),
-    .beat_valid   (lane_beat_valid),
-    .beat_first   (lane_beat_first),
-    .beat_t       (lane_beat_t),
-    .patch0       (lane_patch[0]),
-    .patch1       (lane_patch[1]),
-    .patch2       (lane_patch[2]),
-    .patch3       (lane_patch[3]),
-    .cur          (lane_cur),
+    .beat_valid   (beat_valid),
+    .beat_first   (beat_first),
+    .beat_t       (beat_t),
+    .patch0       (forward_patch[0]),
+    .patch1       (forward_patch[1]),
+    .patch2       (patch[2]),
+    .patch3       (patch[3]),
+    .cur          (cur_samples),
     .param        (params[QUAD_LANES*PARAM_WIDTH +: QUAD_LANES*PARAM_WIDTH]),
     .best         (best),
     .result_valid (result_valid[QUAD_LANES +: QUAD_LANES]),

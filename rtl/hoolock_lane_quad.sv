@@ -13,8 +13,8 @@ module hoolock_lane_quad
   input  logic                                        beat_valid,
   input  logic                                        beat_first,
   input  logic [5:0]                                  beat_t,
-  input  logic [PATCH_WIDTH-1:0]                      patch0,
-  input  logic [PATCH_WIDTH-1:0]                      patch1,
+  input  logic [FORWARD_WIDTH-1:0]                    patch0,         // read bits only
+  input  logic [FORWARD_WIDTH-1:0]                    patch1,
   input  logic [PATCH_WIDTH-1:0]                      patch2,
   input  logic [PATCH_WIDTH-1:0]                      patch3,
   input  logic [31:0]                                 cur,
@@ -27,7 +27,7 @@ module hoolock_lane_quad
   output logic [QUAD_LANES*PARTITIONS*COST_WIDTH-1:0] result_cost
 );
 
-  localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
+  localparam int BROADCAST_WIDTH = 8 + 2 * PATCH_WIDTH + 2 * FORWARD_WIDTH + 32;
 
   assign scan_out = '0;
 
@@ -38,6 +38,7 @@ module hoolock_lane_quad
   logic                       lane_beat_valid;
   logic                       lane_beat_first;
   logic [5:0]                 lane_beat_t;
+  logic [FORWARD_WIDTH-1:0]   lane_forward [2];
   logic [PATCH_WIDTH-1:0]     lane_patch [FIELDS];
   logic [31:0]                lane_cur;
 
@@ -45,8 +46,10 @@ module hoolock_lane_quad
     broadcast <= {beat_valid, beat_first, beat_t, patch3, patch2, patch1, patch0, cur};
   end
 
-  assign {lane_beat_valid, lane_beat_first, lane_beat_t, lane_patch[3], lane_patch[2], lane_patch[1],
-          lane_patch[0], lane_cur} = broadcast;
+  assign {lane_beat_valid, lane_beat_first, lane_beat_t, lane_patch[3], lane_patch[2], lane_forward[1],
+          lane_forward[0], lane_cur} = broadcast;
+  assign lane_patch[0] = forward_unpack(lane_forward[0]);
+  assign lane_patch[1] = forward_unpack(lane_forward[1]);
 
   // LANES
   for (genvar i = 0; i < QUAD_LANES; i++) begin : g_lane

@@ -2,10 +2,10 @@
 package hoolock_pkg;
 
   // SIZING
-  // The twelve-channel build has eight lanes in two hardened quads, which hold the second broadcast stage.
+  // The twelve-channel build has eight lanes in two hardened quads, which hold the broadcast stage.
 `ifdef HOOLOCK_FME12
   localparam int LANES = 8;
-  localparam int BROADCAST_STAGES = 2;
+  localparam int BROADCAST_STAGES = 1;
 `else
   localparam int LANES = 4;
   localparam int BROADCAST_STAGES = 1;
@@ -39,6 +39,32 @@ package hoolock_pkg;
   localparam logic [INDEX_WIDTH-1:0] INDEX_NONE = '1;
   localparam int VECTOR_WIDTH = 14;
   localparam int RESULT_SLOTS = 4;
+
+`ifdef HOOLOCK_FME12
+  // QUAD PORTS
+  // Path A alone reads the forward fields' patches, at columns 2 to 5 of rows 0, 1, 3 and 4 and across row 2, so
+  // only those bits go to the quads.
+  localparam int FORWARD_WIDTH = 192;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [FORWARD_WIDTH-1:0] forward_pack(logic [PATCH_WIDTH-1:0] patch);
+    return {patch[4*64+16 +: 32], patch[3*64+16 +: 32], patch[2*64 +: 64], patch[64+16 +: 32], patch[16 +: 32]};
+  endfunction
+
+  function automatic logic [PATCH_WIDTH-1:0] forward_unpack(logic [FORWARD_WIDTH-1:0] bits);
+    logic [PATCH_WIDTH-1:0] patch;
+    patch = '0;
+    patch[16 +: 32] = bits[0 +: 32];
+    patch[64+16 +: 32] = bits[32 +: 32];
+    patch[2*64 +: 64] = bits[64 +: 64];
+    patch[3*64+16 +: 32] = bits[128 +: 32];
+    patch[4*64+16 +: 32] = bits[160 +: 32];
+    return patch;
+  endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
+
+`endif
 
   // MODES
   localparam logic [1:0] MODE_FORWARD = 2'd0;

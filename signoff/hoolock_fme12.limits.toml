@@ -87,3 +87,7 @@ max = 480
 [[goal]]
 figure = "bench_lanes"         # the planned lane count, at which that budget holds
 min = 8
+
+[[goal]]
+figure = "die_area_um2"        # the 1.6:1 outline at 62% utilization over both levels' cells and the twelve SRAMs, from the frozen RTL (core 52,264 um2, die about 53,280 um2)
+max = 53400

@@ -92,6 +92,11 @@ proc spread {names slots} {
     return $pairs
 }
 
+proc port_width {name} {
+    # the number of bits of a bus port
+    llength [lsearch -all -glob [lmap term [[ord::get_db_block] getBTerms] { $term getName }] "$name\\\[*"]
+}
+
 proc bits {name first last} {
     set step [expr {$first > $last ? -1 : 1}]
     set names {}
@@ -121,8 +126,10 @@ set high [expr {$die_h - $pin_end_gap}]
 set west_slots {}
 foreach layer $pin_layers_h { lappend west_slots {*}[edge_slots $layer y $low $high] }
 set west_slots [lsort -integer -decreasing -index 0 $west_slots]
-set broadcast_pins [concat beat_valid beat_first [bits beat_t 5 0] [bits patch3 319 0] [bits patch2 319 0] \
-    [bits patch1 319 0] [bits patch0 319 0] [bits cur 31 0]]
+set broadcast_pins [concat beat_valid beat_first [bits beat_t 5 0]]
+foreach bus {patch3 patch2 patch1 patch0 cur} {
+    lappend broadcast_pins {*}[bits $bus [expr {[port_width $bus] - 1}] 0]
+}
 place_on_edge [spread $broadcast_pins $west_slots] west
 
 # east: each lane's results on M4 beside its own strip, the bests on M6 over the whole edge
@@ -161,7 +168,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     place_on_edge [list "scan_in\[$index\]" [lindex [nearest_free [expr {$x - 0.5}] 1] 0]] south
     place_on_edge [list "scan_out\[$index\]" [lindex [nearest_free [expr {$x + 0.5}] 1] 0]] south
 }
-set param_width 70
+set param_width [expr {[port_width param] / $lanes}]
 set quarter [expr {$core_w / $lanes}]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     set first [expr {$lane * $param_width}]
@@ -212,7 +219,7 @@ create_blockage -region [list $x0 $y0 $lanes_x $y1] -max_density $column_density
 # The broadcast enters the strips over their first few microns, where all its trunks between the strips run too.
 # That band is kept half empty as well, because a few gcell edges there stayed a track over at global route
 # wherever the column ended.
-create_blockage -region [list $lanes_x $y0 [expr {$lanes_x + $entry_band}] $y1] -max_density $pin_channel_density
+create_blockage -region [list $lanes_x $y0 [expr {$lanes_x + $entry_band}] $y1] -max_density $entry_band_density
 
 proc make_region {name box} {
     global block members
