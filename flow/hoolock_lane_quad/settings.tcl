@@ -5,9 +5,11 @@ set macro_masters {}
 
 # FLOORPLAN
 # The top stacks two quads in its core of about 180 um with a channel of 21 um between them, so the die is at most
-# 79 um tall and the width follows from the cells.
+# 79 um tall and the width follows from the cells. The quads fill their rows well above the top's average, because
+# the top's own cells need the room: at 0.68 the top's streams spilled into its east strip, and 0.72 left 81% after the
+# repairs at global route with no overflow and 11.7 ps of setup slack.
 set die_height_limit 79.0
-set utilization 0.58
+set utilization 0.72
 set pin_layers_h {M4 M6}
 set pin_layer_v M5
 set pin_end_gap 1.0
@@ -18,6 +20,8 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 # it is placed at 35% to end near 70%.
 set column_density 35
 set entry_band 10.0
+# At 0.68 one gcell edge of the band stayed a track over at global route with the band half full.
+set entry_band_density 40
 
 # ROUTING
 set supply_layers {M7}
