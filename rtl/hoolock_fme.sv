@@ -441,10 +441,15 @@ module hoolock_fme
 `ifdef HOOLOCK_FME12
   // The quads hold the one broadcast stage at their west pins, so the streams' patch registers drive both quads'
   // pins, as they drive the flat build's stage. Only the bits that the lanes read go to the quads.
-  logic [FORWARD_WIDTH-1:0] forward_patch [2];
+  logic [FORWARD_WIDTH-1:0]          forward_patch [2];
+  logic [LANES*QUAD_PARAM_WIDTH-1:0] quad_params;
 
   assign forward_patch[0] = forward_pack(patch[0]);
   assign forward_patch[1] = forward_pack(patch[1]);
+
+  for (genvar i = 0; i < LANES; i++) begin : g_quad_param
+    assign quad_params[QUAD_PARAM_WIDTH*i +: QUAD_PARAM_WIDTH] = param_pack(params[PARAM_WIDTH*i +: PARAM_WIDTH]);
+  end
 `else
   localparam int BROADCAST_WIDTH = 8 + FIELDS * PATCH_WIDTH + 32;
   localparam int TOP_STAGES = BROADCAST_STAGES;
@@ -495,7 +500,7 @@ module hoolock_fme
     .patch2       (patch[2]),
     .patch3       (patch[3]),
     .cur          (cur_samples),
-    .param        (params[0 +: QUAD_LANES*PARAM_WIDTH]),
+    .param        (quad_params[0 +: QUAD_LANES*QUAD_PARAM_WIDTH]),
     .best         (best),
     .result_valid (result_valid[0 +: QUAD_LANES]),
     .result_live  (result_live[0 +: QUAD_LANES]),
@@ -516,7 +521,7 @@ module hoolock_fme
     .patch2       (patch[2]),
     .patch3       (patch[3]),
     .cur          (cur_samples),
-    .param        (params[QUAD_LANES*PARAM_WIDTH +: QUAD_LANES*PARAM_WIDTH]),
+    .param        (quad_params[QUAD_LANES*QUAD_PARAM_WIDTH +: QUAD_LANES*QUAD_PARAM_WIDTH]),
     .best         (best),
     .result_valid (result_valid[QUAD_LANES +: QUAD_LANES]),
     .result_live  (result_live[QUAD_LANES +: QUAD_LANES]),

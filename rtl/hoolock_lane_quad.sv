@@ -1,4 +1,4 @@
-// Four candidate lanes with the last broadcast stage, hardened as one block of the twelve-channel build.
+// Four candidate lanes with the broadcast stage, hardened as one block of the twelve-channel build.
 module hoolock_lane_quad
   import hoolock_pkg::*;
 (
@@ -19,7 +19,7 @@ module hoolock_lane_quad
   input  logic [PATCH_WIDTH-1:0]                      patch3,
   input  logic [31:0]                                 cur,
 
-  input  logic [QUAD_LANES*PARAM_WIDTH-1:0]           param,
+  input  logic [QUAD_LANES*QUAD_PARAM_WIDTH-1:0]      param,          // bit 27 of each word left out
   input  logic [RECORDS*COST_WIDTH-1:0]               best,
 
   output logic [QUAD_LANES-1:0]                       result_valid,
@@ -32,8 +32,8 @@ module hoolock_lane_quad
   assign scan_out = '0;
 
   // BROADCAST STAGE
-  // The beat and the patches are registered at the west pins, so the wire from the top's stage has a cycle of its
-  // own and the fan-out into four lanes stays inside the block.
+  // The beat and the patches are registered at the west pins, so the wire from the top's streams has a cycle of
+  // its own and the fan-out into four lanes stays inside the block.
   logic [BROADCAST_WIDTH-1:0] broadcast;
   logic                       lane_beat_valid;
   logic                       lane_beat_first;
@@ -65,7 +65,7 @@ module hoolock_lane_quad
       .patch2       (lane_patch[2]),
       .patch3       (lane_patch[3]),
       .cur          (lane_cur),
-      .param        (param[PARAM_WIDTH*i +: PARAM_WIDTH]),
+      .param        (param_unpack(param[QUAD_PARAM_WIDTH*i +: QUAD_PARAM_WIDTH])),
       .best         (best),
       .result_valid (result_valid[i]),
       .result_live  (result_live[i]),

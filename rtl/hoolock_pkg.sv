@@ -43,13 +43,20 @@ package hoolock_pkg;
 `ifdef HOOLOCK_FME12
   // QUAD PORTS
   // Path A alone reads the forward fields' patches, at columns 2 to 5 of rows 0, 1, 3 and 4 and across row 2, so
-  // only those bits go to the quads.
+  // only those bits go to the quads. Bit 27 of a lane's parameter word, the high bit of the backward field, is set
+  // exactly when bit 1 (symmetric) is, so the quads rebuild it from bit 1.
   localparam int FORWARD_WIDTH = 192;
+  localparam int QUAD_PARAM_WIDTH = PARAM_WIDTH - 1;
 
   /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic [FORWARD_WIDTH-1:0] forward_pack(logic [PATCH_WIDTH-1:0] patch);
     return {patch[4*64+16 +: 32], patch[3*64+16 +: 32], patch[2*64 +: 64], patch[64+16 +: 32], patch[16 +: 32]};
   endfunction
+
+  function automatic logic [QUAD_PARAM_WIDTH-1:0] param_pack(logic [PARAM_WIDTH-1:0] word);
+    return {word[PARAM_WIDTH-1:28], word[26:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [PATCH_WIDTH-1:0] forward_unpack(logic [FORWARD_WIDTH-1:0] bits);
     logic [PATCH_WIDTH-1:0] patch;
@@ -62,8 +69,9 @@ package hoolock_pkg;
     return patch;
   endfunction
 
-  /* verilator lint_on UNUSEDSIGNAL */
-
+  function automatic logic [PARAM_WIDTH-1:0] param_unpack(logic [QUAD_PARAM_WIDTH-1:0] bits);
+    return {bits[QUAD_PARAM_WIDTH-1:27], bits[1], bits[26:0]};
+  endfunction
 `endif
 
   // MODES

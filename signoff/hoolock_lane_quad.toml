@@ -37,14 +37,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and the scan enable is held off in functional operation"
 
-# UNREAD INPUTS
-# No lane reads bit 27 of its parameter word, the high bit of the backward field, which the lane's own assertion
-# checks in simulation. The quad keeps the whole word, so these pins have no load inside it.
-[[allow]]
-what = "unread_input"
-names = ["param[27]", "param[97]", "param[167]", "param[237]"]
-reason = "no lane reads bit 27 of its parameter word, which is set exactly for symmetric candidates"
-
 # PORT BUDGETS
 # The boundary budgets are derived in the specification's section on the twelve-channel build. Every input is
 # registered inside the quad and every output leaves from a flop.

@@ -20,8 +20,15 @@ set port_buffer_master BUFx2_ASAP7_75t_R
 # it is placed at 35% to end near 70%.
 set column_density 35
 set entry_band 10.0
-# At 0.68 one gcell edge of the band stayed a track over at global route with the band half full.
-set entry_band_density 40
+# One or two gcell edges of the band stayed a track over at global route at 50% with the quad at 68%, and at 40%
+# with its M7 straps twice as close.
+set entry_band_density 35
+
+# POWER GRID
+# At 72% the quad's own drop read 1.43% on VDD with the shared straps, over its part of 1.2%, so its M7 straps,
+# which the top's mesh feeds, stand twice as close. M5 straps twice as close as well left three gcell edges of the
+# broadcast's entry band a track over at global route.
+set m7_strap {0.544 5.4 3.2}
 
 # ROUTING
 set supply_layers {M7}
