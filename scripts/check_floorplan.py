@@ -19,9 +19,10 @@ QUAD_PIN_SIDES = [
 # north to south: the quads' south edges face the channel between them
 QUAD_ROWS = (("u_quad_0", "N"), ("u_quad_1", "FS"))
 QUAD_LANES = 4
-# The seed placement holds each lane in its strip and the free placement after it lets some 13% of the cells cross
-# into the next strip, so most, not all, of a lane's cells must lie in its own.
-STRIP_SHARE = 0.8
+# The seed placement holds each lane in its strip and the free placement after it lets some of the cells cross
+# into the next strip, so most, not all, of a lane's cells must lie in its own. With the quad at 58% of its rows
+# some 13% crossed, at 72% up to 21% of a middle lane's (q06).
+STRIP_SHARE = 0.75
 LANE_CELL = re.compile(r"g_lane\\?\[(\d+)\\?\]\.u_lane\.")
 FOLLOW_THROUGH = ("BUF", "HB", "INV", "CKINV")
 UTILIZATION_TOLERANCE = 0.01

@@ -17,8 +17,8 @@ source $platform/setRC.tcl
 
 # OUTLINE
 # The cells of both levels and the SRAMs fill the core at the planned utilization, the quads' cells at their
-# synthesized area. The quads are emptier than that inside, so the core grows until the top's own cells, with their
-# scan twins, fill no more than their share of what the macros, halos and pin channels leave.
+# synthesized area. Where the settings give the top's own cells, with their scan twins, a share of the rows that
+# the quads, the SRAMs, their halos and the pin channels leave, the core grows until they fill no more.
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc master_area {master} {
@@ -53,8 +53,7 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq $quad_master} {
         # flush with the north or south edge
         dict set quads [$inst getName] $inst
-        set overhead [expr {$overhead + (2 * $height + $width) * $quad_halo + $pin_channel_quad * $height * $empty_share \
-            + $corridor_width * $height * 2.0 / 3.0 * (1.0 - $corridor_density / 100.0)}]
+        set overhead [expr {$overhead + (2 * $height + $width) * $quad_halo + $pin_channel_quad * $height * $empty_share}]
     } elseif {[$master isBlock]} {
         set macro_area [expr {$macro_area + $width * $height}]
         set overhead [expr {$overhead + [ring $width $height $macro_halo] + $pin_channel * $height * $empty_share}]
@@ -72,8 +71,10 @@ set quad [$db findMaster $quad_master]
 set quad_w [ord::dbu_to_microns [$quad getWidth]]
 set quad_h [ord::dbu_to_microns [$quad getHeight]]
 set rule_area [expr {($cell_area + 2 * $quad_cells + $macro_area) / $utilization}]
-set share_area [expr {$scan_area / $top_utilization + 2 * $quad_w * $quad_h + $macro_area + $overhead}]
-set core_area [expr {max($rule_area, $share_area)}]
+set core_area $rule_area
+if {[info exists top_share]} {
+    set core_area [expr {max($rule_area, $scan_area / $top_share + 2 * $quad_w * $quad_h + $macro_area + $overhead)}]
+}
 set row_height 0.270
 set site_width 0.054
 set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
@@ -89,8 +90,8 @@ source flow/track_phase.tcl
 set free [expr {$core_w * $core_h - 2 * $quad_w * $quad_h - $macro_area - $overhead}]
 puts [format "floorplan: cells %.1f um2, %.1f um2 with scan twins, quads' cells 2 x %.1f um2, macros %.1f um2, quads %.2f x %.2f um" \
     $cell_area $scan_area $quad_cells $macro_area $quad_w $quad_h]
-puts [format "floorplan: the utilization rule asks %.0f um2 and the top's share of %.2f %.0f um2, with %.0f um2 of halos and pin channels" \
-    $rule_area $top_utilization $share_area $overhead]
+puts [format "floorplan: the utilization rule asks %.0f um2 and the core takes %.0f um2, with %.0f um2 of halos and pin channels" \
+    $rule_area $core_area $overhead]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.3f, the top's cells with scan twins %.3f of the %.0f um2 left" \
     $core_w $core_h [expr {($cell_area + 2 * $quad_cells + $macro_area) / ($core_w * $core_h)}] \
     [expr {$scan_area / $free}] $free]
@@ -118,7 +119,7 @@ lassign [macro_size [[dict get $macro_insts u_stats_ram] getMaster]] stats_w sta
 # The east region's width is set by the results of eight lanes and the bests to both quads, whose wires run along
 # the quads' east edges, rather than by its cells.
 set east_cells [expr {[unit_area u_compare.*] + [unit_area u_cmd_decoder.*] + [unit_area u_result.*]}]
-set east_w [on_sites [expr {max($east_width, $east_cells / $top_utilization / ($core_h - $cur_h - 2 * $macro_halo))}]]
+set east_w [on_sites [expr {max($east_width, $east_cells / $region_density / ($core_h - $cur_h - 2 * $macro_halo))}]]
 set quad_x [on_sites [expr {$x1 - $east_w - $quad_halo - $quad_w}]]
 set west_x1 [expr {$quad_x - $quad_halo}]
 set channel_y0 [expr {$y0 + $quad_h}]
@@ -196,7 +197,7 @@ set band_y0 [expr {$y0 + $win_h + $macro_halo}]
 set band_y1 [expr {$north_y - $macro_halo}]
 set band_h [expr {$band_y1 - $band_y0}]
 set stats_rows [expr {[unit_area u_stats.*] / $region_density + $pin_channel * ($stats_h + 2 * $cur_h) * $empty_share}]
-set stats_x1 [on_sites [expr {$x0 + $stats_rows / $band_h + $macro_halo}]]
+set stats_x1 [on_sites [expr {$x0 + $skid_strip + $stats_rows / $band_h + $macro_halo}]]
 set table_x [expr {$stats_x1 + $macro_halo}]
 set table_y [expr {$band_y0 + ($band_h - $stats_h - 2 * $cur_h - 2 * $macro_gap) / 2.0}]
 set plan [list \
@@ -226,8 +227,6 @@ puts [format "floorplan: west %.2f um, quads at x %.2f, channel %.2f um, east %.
     [expr {$west_x1 - $x0}] $quad_x [expr {$channel_y1 - $channel_y0}] $east_w]
 
 # PIN CHANNELS
-# Each broadcast bit goes to both quads' west edges at the same distance from the channel, so all of them cross
-# the channel's latitude beside those edges. A sparse corridor there leaves them room.
 proc box_of {inst} {
     set box [$inst getBBox]
     lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
@@ -246,9 +245,13 @@ foreach inst [dict values $quads] {
     create_blockage -region [list [expr {$ux + $quad_halo}] $ly [expr {$ux + $quad_halo + $pin_channel_quad}] $uy] \
         -max_density $pin_channel_density
 }
-create_blockage -region [list [expr {$west_x1 - $corridor_width}] [expr {$channel_y0 - 2.0 * $quad_h / 3.0}] $west_x1 \
-    [expr {$channel_y1 + 2.0 * $quad_h / 3.0}]] -max_density $corridor_density
-create_blockage -region [list $west_x1 $channel_y0 [expr {$quad_x + $corridor_width}] $channel_y1] -max_density $corridor_density
+
+# Every broadcast bit goes to the same pin of both quads, one above the channel and one below, so its register is
+# drawn to the quads' west edge at the channel's latitude. Just inside the channel's mouth the registers' wires had
+# to turn back west round the quads' corners, where most of the overflow lay, so global placement puts no cell
+# there.
+create_blockage -region [list $quad_x [expr {$channel_y0 + $quad_halo}] [expr {$quad_x + $mouth_blockage}] \
+    [expr {$channel_y1 - $quad_halo}]] -soft
 
 # ROWS AND TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
@@ -377,18 +380,17 @@ proc unit_region {name insts box} {
 proc named {pattern} {
     lmap inst [[ord::get_db_block] getInsts] { expr {[string match $pattern [$inst getName]] ? $inst : [continue]} }
 }
-unit_region stats [named u_stats.*] [list $x0 $band_y0 [expr {$stats_x1 - $macro_halo}] $band_y1]
+unit_region stats [named u_stats.*] [list [expr {$x0 + $skid_strip}] $band_y0 [expr {$stats_x1 - $macro_halo}] $band_y1]
 set mouth_y0 [expr {$channel_y0 + $quad_halo}]
 set mouth_y1 [expr {$channel_y1 - $quad_halo}]
-set mouth_x0 [expr {$quad_x + $pin_channel}]
 set mouth_middle [expr {($mouth_y0 + $mouth_y1) / 2.0}]
-unit_region reset [named u_reset.*] [list $mouth_x0 [expr {$mouth_middle - 3.0}] [expr {$mouth_x0 + 8.0}] \
+unit_region reset [named u_reset.*] [list [expr {$west_x1 - 8.0}] [expr {$mouth_middle - 3.0}] $west_x1 \
     [expr {$mouth_middle + 3.0}]]
 set decoder [named u_cmd_decoder.*]
 set decoder_area [tcl::mathop::+ {*}[lmap inst $decoder { master_area [$inst getMaster] }]]
 set decoder_x1 [expr {$quad_x + $quad_w}]
-unit_region decoder $decoder [list [on_sites [expr {$decoder_x1 - $decoder_area / $decoder_density / ($mouth_y1 - $mouth_y0)}]] \
-    $mouth_y0 $decoder_x1 $mouth_y1]
+set decoder_x0 [on_sites [expr {$decoder_x1 - $decoder_area / $decoder_density / ($mouth_y1 - $mouth_y0)}]]
+unit_region decoder $decoder [list $decoder_x0 $mouth_y0 $decoder_x1 $mouth_y1]
 
 # SAVE
 write_db $out.odb

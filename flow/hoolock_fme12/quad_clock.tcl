@@ -157,8 +157,12 @@ if {$off_tree || $centre > $register_mean + $quad_clock_tolerance} {
         [$hang_buffer findITerm A] disconnect
         puts [format "cts: trial %s at %.1f ps, %.1f um away: quads centre %.1f ps" [$net getName] $arrival \
             [ord::dbu_to_microns $distance] $trial_centre]
-        if {$best eq "" || abs($trial_centre - $register_mean) < abs($best_centre - $register_mean)} {
+        # an early net can be brought later by the delay buffers below, a late one not
+        set late [expr {$trial_centre > $register_mean + $quad_clock_tolerance}]
+        if {$best eq "" || $late < $best_late || ($late == $best_late && \
+                abs($trial_centre - $register_mean) < abs($best_centre - $register_mean))} {
             set best $net
+            set best_late $late
             set best_centre $trial_centre
             set best_distance $distance
         }

@@ -9,24 +9,33 @@ set block_views [list $quad_dir/views/${quad_master}_@CORNER@.lib]
 set quad_area_report $quad_dir/synth/area.txt
 
 # FLOORPLAN
-# The quads are 58% full inside, so the utilization rule over both levels would leave the top's own cells far
-# denser than the flat build's. The core grows until they fill this share of the rows left to them, below the
-# flat build's 0.69 because the top must also reach all the quads' pins.
-set top_utilization 0.53
+# At the 62% rule the top's own cells would fill 0.73 of the rows left to them, and its global route overflowed on
+# 86,789 gcell edges or more (t03c, t03d); the streams found no room west of the quads (t03b, t03g). The core grows
+# until they fill half: the first route's overflow was 18,586 edges at 0.60 (t03m), 6,558 at 0.55 (t03l) and 1,810
+# at 0.50 (t03n).
+set top_share 0.50
 set quad_halo 1.62
-set corridor_width 20.0
-set corridor_density 40
 set east_width 30.0
+set mouth_blockage 12.0
 set pin_channel_quad 4.0
 set bank_channel 10.0
 # Global placement keeps other cells out of a region, so the statistics region is filled nearly to the placement
 # density.
 set region_density 0.70
-set decoder_density 0.35
+# The statistics region leaves a strip along the west edge to the skid registers of the mb_ and win_ inputs and
+# their port buffers, since the 300 to 370 ps of input delay leaves no time for a wire. A region of their own kept
+# the port buffers out and put them 50 um from their pins.
+set skid_strip 6.0
+set decoder_density 0.50
 
 # PLACEMENT
 set padded_cells {}
-set place_density 0.65
+set place_density 0.75
+# Repair at placement and after the tree once took out the buffers of two command inputs and left the ports on
+# logic, which the sign-off's electrical check failed.
+set port_buffer_master BUFx2_ASAP7_75t_R
+set port_buffer_options [list -buffer_cell $port_buffer_master]
+set keep_port_buffers 1
 
 # CLOCK TREE
 # Leaves of 16 sinks keep the registers' clock slew under 70 ps in the crowded west, where larger clusters left
