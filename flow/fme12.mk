@@ -1,6 +1,6 @@
 # TWELVE-CHANNEL BUILD
-# The quad is built first and the top on the quad's views. For sign-off the quad's whole run goes first, its views
-# are written again from that run's SPEF, and the top is laid out on them before its own run.
+# The quad is built first and the top on the quad's views, written from the flow's own extraction of the routed
+# quad. CI and sign-off lay out the top on the same views, so that CI checks the layout that is signed off.
 fme12_goal := $(.DEFAULT_GOAL)
 QUAD_LEVEL ?= hoolock_lane_quad
 TOP_LEVEL ?= hoolock_fme12
@@ -46,11 +46,10 @@ fme12-ci: fme12-bench fme12-route fme12-early fme12-slack
 
 # Outside CI: both levels from their sources to the GDS, each level's sign-off run, and the project's own checks.
 signoff-fme12:
-	$(MAKE) LEVEL=$(QUAD_LEVEL) route gds picture
+	$(MAKE) LEVEL=$(QUAD_LEVEL) route gds picture views
 	signoff run signoff/$(QUAD_LEVEL).toml -j $(FME12_SIGNOFF_THREADS) --record; status=$$?; \
 		echo "signoff-fme12: $(QUAD_LEVEL) exit $$status"
 	test -f build/signoff/$(QUAD_LEVEL)/report.json
-	$(MAKE) LEVEL=$(QUAD_LEVEL) views FLOW_SPEF=build/signoff/$(QUAD_LEVEL)/parasitics/@CORNER@.spef
 	$(MAKE) LEVEL=$(TOP_LEVEL) route gds picture
 	signoff run signoff/$(TOP_LEVEL).toml -j $(FME12_SIGNOFF_THREADS) --record; status=$$?; \
 		echo "signoff-fme12: $(TOP_LEVEL) exit $$status"
