@@ -22,6 +22,15 @@ set_dont_use $dont_use
 # The router cures antenna violations itself. The technology LEF of ASAP7 states no antenna rules.
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
     -output_drc $out.drc.rpt -droute_time_limit $route_time_limit
+
+# ECO
+# A level may repair the routed design (eco_script). The routed database is saved first.
+if {[info exists eco_script]} {
+    write_db [file dirname $out]/5_route.odb
+    source $eco_script
+}
+
+# MARKERS
 set report [open $out.drc.rpt]
 puts "route: router markers [regexp -all -line {^violation type} [read $report]]"
 close $report
