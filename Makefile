@@ -194,10 +194,49 @@ proof-path-b:
 	grep -q "FAIL" $(PROOF_DIR)/no_diagonal.log
 	@echo "proof-path-b: the stuck bit changes no output, and the proof fails without the diagonal rule"
 
+# LANE CONTROL PROOF
+# Two survivors of the quad's mutation check (a stage's beat flag stuck at 1, the tag compare of the stage kill stuck
+# at 0) change only which cycles a lane's stages and accumulator take a beat in. The proof shows, for one lane on the scheduler's beat stream and any outcome of its compares with the
+# bests, the rules that keep both changes out of the lane's results. It must fail once a wave can end early, once
+# an idle cycle shows beat 63, and once a wave has a gap, since each survivor rests on one of these rules.
+LANE_PROOF_DIR ?= build/proof_lane
+LANE_PROOF_RTL = rtl/hoolock_pkg.sv tb/models/ICGx1_ASAP7_75t_L.v rtl/hoolock_clock_gate.sv rtl/hoolock_interp_filter.sv \
+	rtl/hoolock_weight_mult.sv rtl/hoolock_lane_weight.sv rtl/hoolock_lane_path_a.sv rtl/hoolock_lane_path_b.sv \
+	rtl/hoolock_cost_acc.sv rtl/hoolock_lane.sv
+# $(1) harness, $(2) name of the output that must fail, or nothing
+define lane_proof
+	yosys -q -l $(LANE_PROOF_DIR)/$(notdir $(1:.sv=)).log -p "read_slang -DHOOLOCK_FME12 --ignore-assertions $(LANE_PROOF_RTL) $(1) \
+		--top lane_control; hierarchy -top lane_control; proc; flatten; memory; opt_clean; cutpoint w:u_lane.u_cost_acc.below; \
+		opt; clk2fflogic; opt; techmap; opt -fast; abc -g AND; opt_clean; \
+		write_aiger -zinit -miter -map $(LANE_PROOF_DIR)/$(notdir $(1:.sv=)).map $(LANE_PROOF_DIR)/$(notdir $(1:.sv=)).aig" > /dev/null 2>&1
+	yosys-abc -c "read_aiger $(LANE_PROOF_DIR)/$(notdir $(1:.sv=)).aig; pdr -T 600" > $(LANE_PROOF_DIR)/$(notdir $(1:.sv=)).pdr 2>&1
+	@name=$(notdir $(1:.sv=)); if [ -z "$(2)" ]; then grep -q "^Property proved" $(LANE_PROOF_DIR)/$$name.pdr \
+		&& echo "$$name: proved" || { echo "$$name: not proved"; exit 1; }; \
+		else index=$$(awk '$$1 == "output" && $$4 == "$(2)" { print $$2 }' $(LANE_PROOF_DIR)/$$name.map); \
+		grep -q "^Output $$index of miter .* was asserted" $(LANE_PROOF_DIR)/$$name.pdr \
+		&& echo "$$name: $(2) fails as it must" || { echo "$$name: $(2) did not fail"; exit 1; }; fi
+endef
+
+.PHONY: proof-lane
+proof-lane:
+	rm -rf $(LANE_PROOF_DIR)
+	mkdir -p $(LANE_PROOF_DIR)
+	sed "s/ && (!beat_valid || beat_t >= 6'd62);/;/" tests/proofs/lane_control.sv > $(LANE_PROOF_DIR)/short_waves.sv
+	sed "s/        beat_t <= beat_t + 6'd1;/        beat_t <= beat_t == 6'd63 ? beat_t : beat_t + 6'd1;/" \
+		tests/proofs/lane_control.sv > $(LANE_PROOF_DIR)/idle_last.sv
+	sed "s/<= {beat_valid, beat_first, beat_t};/<= {beat_valid \&\& !(start \&\& beat_t == 6'd30), beat_first, beat_t};/" \
+		tests/proofs/lane_control.sv > $(LANE_PROOF_DIR)/gap.sv
+	for variant in short_waves idle_last gap; do ! cmp -s tests/proofs/lane_control.sv $(LANE_PROOF_DIR)/$$variant.sv || exit 1; done
+	$(call lane_proof,tests/proofs/lane_control.sv,)
+	$(call lane_proof,$(LANE_PROOF_DIR)/short_waves.sv,first_stopped)
+	$(call lane_proof,$(LANE_PROOF_DIR)/idle_last.sv,stray_flag)
+	$(call lane_proof,$(LANE_PROOF_DIR)/gap.sv,late_kill)
+	@echo "proof-lane: the lane keeps both mutants out of its results, and each rule of the beat stream is needed"
+
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing. The slack gates read the tree's repair and the routed,
 # extracted design; placement gives up some slack to room around the lanes' interpolation cells by design.
-ci: model-test proof-path-b bench route check test-check early
+ci: model-test proof-path-b proof-lane bench route check test-check early
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v

@@ -104,6 +104,10 @@ Further checks run in the root ``Makefile``:
 
 - ``make proof-path-b`` (in CI), the proof that the path-B survivor below
   is equivalent, which must also fail without the diagonal rule,
+- ``make proof-lane`` (in CI), the proof of the beat and abandonment rules
+  of one lane that keep the quad's two control survivors below out of its
+  results, which must fail once a wave can end early, an idle cycle can show
+  beat 63, or a wave can have a gap,
 - ``make handoff`` (outside CI, after a sign-off run), which compares the
   hand-off views with the layout and the sign-off figures and reads them
   back at a minimal top. Its timing read-back must fail with a view of
@@ -203,6 +207,68 @@ mutants, which no input sequence can show at the ports:
   equivalent. That stream takes the head's own anchor in the last wave,
   after the head has moved on, and a copy with the strobe stuck in every
   stream fails eight of the twelve runs.
+
+The quad's own mutation check (run q05 of the twelve-channel build) left
+three survivors, all equivalent at the engine's ports:
+
+- The survivor in path B's horizontal filter (bit 3 of the rounding constant
+  plus three tap terms stuck at 1, lane 2 output 3) is the mutant of the
+  first bullet above. ``make proof-path-b`` builds it by the same edit of
+  ``hoolock_interp_filter.sv`` and proves it for the filter with path B's
+  horizontal parameters.
+- The beat flag of stage 2 stuck at 1 in lane 0. Only the flag of stage 3
+  reads it, so the flags of stages 3 to 7 stay high and the cost
+  accumulator sees a beat in every cycle. The accumulator reads its beat
+  input together with the first or last flag everywhere except in the clock
+  enable of the totals and in the update of the live flag. Neither flag is
+  ever high in an idle stage, because the scheduler raises ``beat_first``
+  only with ``beat_valid`` and shows beat 63 only at the last beat of a
+  wave. The 64 beats of a wave come back to back, so stage 7 is idle only
+  between waves. There a live lane adds its last partial sum to its totals
+  again and may lower its live flag, until the next first beat starts both
+  again from the initial cost and the candidate's valid flag. The lane's
+  ``result_live`` and ``result_cost`` therefore differ only in cycles in
+  which ``result_valid`` is low. The compare unit never reads them there,
+  since it takes every lane's totals and live flag in the cycle in which
+  lane 0 shows ``result_valid``. A live flag lowered in those cycles stops
+  no beat either, because the beats then in the stages belong to the next
+  wave, whose tag differs from the finished candidate's. The mutant is thus
+  equivalent at the engine's ports but not at the quad's own ports.
+  ``make proof-lane`` proves these rules for one lane on the scheduler's
+  beat stream, with the compares against the bests left free. The harness
+  (``tests/proofs/lane_control.sv``) restates the scheduler's beat
+  registers and the quad's broadcast stage, so it rests on that restatement
+  matching them. In the simulator, copies of the RTL with the flag stuck in
+  lane 0 of quad 0 and in every lane passed all twelve runs, from zero,
+  all-ones and random starts and in a four-state simulation. A shadow lane
+  with the mutant beside each real lane matched its ``result_valid`` in
+  every cycle and its live flag and totals whenever ``result_valid`` was
+  high, and differed from them in up to 29,234 other lane-cycles of a run.
+  A proof that the lane's outputs themselves are equal was tried and did
+  not finish (undecided after 1,500 s), so it is not claimed.
+- The tag compare of lane 0's ``kill`` stuck at 0, which holds ``kill``
+  low. The lane then keeps clocking its stages for the remaining beats of an
+  abandoned candidate, which costs power and changes no result. ``kill``
+  stops only beats that carry the tag of the candidate in the accumulator.
+  Every wave has 64 beats and the tag changes at each first beat, so these
+  are later beats of that same candidate and never a first beat. The
+  parameter copies that a first beat loads, and the bests and valid flag
+  that the accumulator takes at a first beat, are therefore unchanged. Each
+  stopped beat reaches stage 7 while the live flag is low, so the
+  accumulator neither adds its partial sum nor changes the flag. Every other
+  register ahead of the accumulator is loaded only when the beat of the stage
+  before moves in. ``make proof-lane`` proves that no first beat is stopped
+  and that each stopped beat meets a low live flag. In the simulator, copies
+  with the compare stuck in lane 0 of quad 0 and in every lane passed all
+  twelve runs in the same ways, and a shadow lane matched all three outputs
+  of the real lane in every cycle while ``kill`` stopped between 257 and
+  2,428 beat-stages in each run.
+
+A test that kills either control survivor cannot be written without
+changing the locked testbench, whose runs are a fixed list of names. The
+control draw's mutant 101 (``~kill[k]`` stuck at 1 in lane 3's
+``advance_a``) looks like the same case as the tag compare for path A, and
+was not examined.
 
 Other weaknesses found by reasoning:
 
