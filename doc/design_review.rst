@@ -430,3 +430,87 @@ twelve-channel build gives it as changed.
        configuration, so that script holds each level to its part too.
      - the project's drop script over both levels, and the sign-off drop
        of each level at 3%
+
+Review of the broadcast stage and the outline
+---------------------------------------------
+
+The closure of the twelve-channel build moved the top's broadcast stage into
+the quads, took the unread bits off the quad's ports, filled the quad to
+72% of its rows and sized the top's core anew. That change was reviewed in
+the same way, against the requirements and the specification as changed,
+by working the cycle count, the boundary budgets, the floorplan's areas and
+the supply drop through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - At the 62% rule (core 287.06 x 179.55 um) the column between the bank
+       rows and the quads holds 4,269 um2 of rows for 4,400 um2 of stream
+       cells with their scan twins, and the west as a whole about 8,480 um2
+       of cells in 10,230 um2 (0.83), while the east strip sits near 26%.
+       The same column carries the 1,064 broadcast wires across the
+       channel's latitude.
+     - serious
+     - The core grows until the top's own cells fill at most a set share of
+       the rows left to them. Three floorplans at the rule were laid out
+       first and missed (t03b, t03c, t03d and t03g), and the die-area goal
+       is listed in ``signoff/pending`` with the best figure.
+     - the top's floorplan log, placement and global route of the t03
+       runs, the floorplan check
+   * - E2
+     - Growth to a share of the rows conflicts with the locked die-area
+       goal of 53,400 um2, which caps the core at 52,377 um2.
+     - moderate
+     - No fix in the outline: the goal is missed and listed, with the
+       three floorplans at the rule as the reason.
+     - ``signoff/pending`` row of the goal, the t03 record
+   * - E3
+     - At 72% the quad draws the same 25.3 mW from 81% of its former area,
+       and its sign-off drop read 1.43% on VDD and 1.19% on VSS (q05)
+       against its part of 1.2%. With the top near 2%, no split of the 3%
+       holds.
+     - serious
+     - The quad's M7 straps, its supply pins, stand at 5.4 um instead of
+       10.8 um.
+     - the quad's sign-off drop and ``make ir-levels``
+   * - E4
+     - The plan gave the broadcast 50 ps of clock-to-output and an inverter
+       after each patch register. In the synthesized top the patch
+       registers' QN drive the quads' pins directly, and the inverters sit
+       on ``beat_valid`` and ``cur``. The patch registers are on the
+       streams' gated branches, which arrived up to 67 ps after the quads'
+       mean on t02p, and their clock-to-output is 65 to 96 ps. With 150 um
+       at 1.36 ps/um the 400 ps budget keeps about 33 ps.
+     - minor
+     - The boundary budget in the specification states the drivers, the
+       launch offset and the clock-to-output as built.
+     - flat timing over both levels at SS, paths into the quads' west pins
+   * - E5
+     - Bit 27 of the parameter word was kept on the quad's port for a
+       simulation assertion only. It repeats bit 1, costs 8 registers in the
+       candidate generator and leaves 8 quad pins without a timing arc.
+     - minor
+     - The quad rebuilds bit 27 from bit 1 and its port leaves it out.
+     - both levels' bench runs, equivalence and the structure check
+   * - E6
+     - The specification still gave the first pass's sizes, the 175 um
+       quad with 1,320 broadcast pins and the first outline.
+     - minor
+     - The levels, the quad's ports, the pin plan, the budgets, the drop
+       and the top floorplan are restated from the new figures.
+     - this review
+   * - E7
+     - The change reverses the fix of D2 (every region near 56%, the quad
+       near 57%) without a review entry.
+     - serious
+     - D2 stands as the reason for the quad's first density. Its fix is
+       replaced by the quad at 72% and the top's share (E1, E3), and the
+       t03 record gives the runs that decided it.
+     - this table

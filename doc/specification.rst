@@ -611,8 +611,8 @@ six of them at 4 lanes (896 cycles an MB). The twelve-channel build
 ``hoolock_fme12`` builds the same engine with 8 lanes. An MB then takes
 seven waves of 64 cycles, 448 cycles against the 480 that twelve channels
 need, and the testbench's ``workload`` run measures exactly that
-(``FIGURE cycles_per_mb 448``, ``FIGURE lanes 8``) with the second broadcast
-stage in place. The function, the ports, the memories, the clock and every
+(``FIGURE cycles_per_mb 448``, ``FIGURE lanes 8``) with the broadcast
+stage in the quads. The function, the ports, the memories, the clock and every
 target are those of the six-channel block, which stays released and is
 built from the same RTL. The locked goals of the twelve-channel level are at
 most 480 cycles an MB and at least 8 lanes.
@@ -623,7 +623,7 @@ Levels
 At 8 lanes the engine is about 164,000 cells, over the 110,000 that one
 sign-off level fits on the sign-off machine. The derivative is therefore a
 hierarchy. Two copies of the hardened block ``hoolock_lane_quad``, each with
-four lanes and the last broadcast stage, sit in a top of their own.
+four lanes and the broadcast stage, sit in a top of their own.
 
 =====================  =====================  =====  ====================================  ==================================
 level                  module                 lanes  lane instances                        design file and configuration
@@ -637,11 +637,17 @@ six-channel block      ``hoolock_fme``        4      ``g_lane[0]`` to ``g_lane[3
 =====================  =====================  =====  ====================================  ==================================
 
 The top's module is ``hoolock_fme`` in both builds, because the testbench
-instantiates it. The define ``HOOLOCK_FME12`` sets 8 lanes and two broadcast
-stages, and selects the two quads in place of the lanes. The first broadcast
-stage stays in the top and the second is registered at each quad's west
-pins. The name ``hoolock_fme12`` belongs to the level, its configuration,
-its design file and its folders. The quad has no testbench of its own. Its
+instantiates it. The define ``HOOLOCK_FME12`` sets 8 lanes and selects the
+two quads in place of the lanes. The one broadcast stage is registered at
+each quad's west pins, so the streams' patch registers, the current-MB
+stream and the scheduler's beat registers drive the pins of both quads, as
+they drive the flat build's stage. The first pass had a second stage in the
+top, one register a bit for both quads, and each of its wires ran from one
+quad's pin to the same pin of the mirrored copy across the channel's west
+mouth, where 82% to 98% of the top's global-route overflow lay (run
+record t03, section The cause of the first pass's congestion). The name
+``hoolock_fme12`` belongs to the level, its configuration, its design file
+and its folders. The quad has no testbench of its own. Its
 sign-off runs the engine's testbench through the top, with the quad as
 ``dut.u_quad_0`` and ``dut.u_quad_1``.
 
@@ -649,16 +655,18 @@ Without the define the RTL builds the six-channel block as before. Built
 from the current RTL, its routed netlist and DEF are those of release 1.0.1
 byte for byte, and its GDS has the same digest without the merge's dates.
 
-The first synthesis at the slow corner gives these sizes, by the synthesis
-tool's own estimate. The top is synthesized with the quads as boxes, so its
-figures leave out their cells.
+Synthesis at the slow corner gives these sizes, by the synthesis tool's own
+estimate. The top is synthesized with the quads as boxes, so its figures
+leave out their cells. The first synthesis (RTL freeze) had the top's second
+broadcast stage, 1,320 registers more.
 
 ===========================  ========  =========  ==========  ===============
 level                        cells     registers  area (um2)  locked ceiling
 ===========================  ========  =========  ==========  ===============
 ``hoolock_lane_quad``        52,653    8,732      7,368       106,000 cells
-``hoolock_fme12`` top        58,871    23,316     17,495      120,000 cells
-two quads and the top        164,177   40,780     32,231
+``hoolock_fme12`` top        56,390    21,988     17,061      120,000 cells
+two quads and the top        161,696   39,452     31,797
+first synthesis, top         58,871    23,316     17,495
 ===========================  ========  =========  ==========  ===============
 
 The top's area holds the twelve SRAMs at the 6,880 um2 of their timing
@@ -675,17 +683,19 @@ leaves a flip-flop.
 ==========================  =====  =========  =====  ==============================================
 port                        bits   direction  edge   inside the quad
 ==========================  =====  =========  =====  ==============================================
-``beat_valid``              1      in         west   registered at the pin (second broadcast stage)
+``beat_valid``              1      in         west   registered at the pin (the broadcast stage)
 ``beat_first``              1      in         west   registered at the pin
 ``beat_t[5:0]``             6      in         west   registered at the pin
-``patch0`` to ``patch3``    1,280  in         west   320 bits a field, registered at the pin
+``patch0``, ``patch1``      384    in         west   192 read bits a forward field, registered at
+                                                     the pin
+``patch2``, ``patch3``      640    in         west   320 bits a backward field, registered at the pin
 ``cur[31:0]``               32     in         west   registered at the pin
 ``result_valid[3:0]``       4      out        east   one a lane, from a flip-flop
 ``result_live[3:0]``        4      out        east   one a lane, from a flip-flop
 ``result_cost[611:0]``      612    out        east   nine totals of 17 bits a lane, from flip-flops
 ``best[458:0]``             459    in         east   the 27 records of 17 bits, into each lane's
                                                      best register through its capture gate
-``param[279:0]``            280    in         south  70 bits a lane, captured by each lane at the
+``param[275:0]``            276    in         south  69 bits a lane, captured by each lane at the
                                                      first beat of a wave
 ``clk``                     1      in         south  root of the quad's own tree, at the middle of
                                                      the edge
@@ -696,8 +706,16 @@ port                        bits   direction  edge   inside the quad
 ``scan_out[7:0]``           8      out        south  ends of the eight chains
 ==========================  =====  =========  =====  ==============================================
 
-The west edge takes 1,320 bits, the east edge 1,079 and the south edge 302,
-2,701 in all.
+The west edge takes 1,064 bits, the east edge 1,079 and the south edge 298,
+2,441 in all. Path A alone reads the forward fields' patches, at columns 2
+to 5 of rows 0, 1, 3 and 4 and across row 2, so ``patch0`` and ``patch1``
+carry those 192 bits (rows 0, 1, 3 and 4 of four samples each, then row 2 of
+eight, row 0 lowest) and the quad fills the other bits of each lane's patch
+with zeros. Bit 27 of a lane's parameter word, the high bit of the backward
+field, is set exactly when bit 1 (symmetric) is, and no lane reads it but
+the lane's assertion on that rule. The quad's port leaves it out and the
+quad rebuilds it from bit 1, so the assertion holds by construction in this
+build and is checked in the six-channel build.
 
 Boundary budgets
 ~~~~~~~~~~~~~~~~
@@ -717,11 +735,15 @@ ports                                           kind    outside (ps)  inside (ps
 ``scan_in``, ``scan_out``                       both    202           451
 ==============================================  ======  ============  ===========
 
-- The broadcast starts at the top's first-stage register, with about 50 ps
-  of clock-to-output, and runs up to about 100 um of wire with repeaters to
-  the quad's west edge. We give that 400 ps, which leaves the quad
-  673.4 - 400 - 20 = 253 ps from the pin to its register, a buffer and a
-  short wire.
+- The broadcast starts at a window stream's patch register, whose QN drives
+  the pins, or at the current-MB stream's output register or the
+  scheduler's beat registers, each with an inverter. The patch registers sit
+  on the streams' gated branches, which can arrive up to about 70 ps after
+  the quads' mean, and their clock-to-output is 65 to 96 ps. The wire runs
+  up to about 150 um with repeaters to the quad's west edge, about 200 ps at
+  the pace of the first pass's broadcast paths. We give that 400 ps, which
+  leaves the quad 673.4 - 400 - 20 = 253 ps from the pin to its register, a
+  buffer and a short wire.
 - The bests and the lane parameters leave registers of the compare unit and
   the candidate generator, which are placed beside the quad's east and south
   edges. They need 250 ps outside, and the quad keeps about 400 ps for the
@@ -742,7 +764,7 @@ One clock, ``core_clk``, enters at the top's southwest corner. Each quad has
 its own tree from its ``clk`` pin at the middle of its south edge, and its
 timing view carries that tree's insertion. The top's tree reaches each
 quad's ``clk`` pin earlier than its own registers by the quad's insertion.
-Every sink of both levels (about 41,000 registers and the twelve SRAM clock
+Every sink of both levels (39,452 registers and the twelve SRAM clock
 pins) must then stay within 380 ps of insertion and 60 ps of skew at every
 corner.
 
@@ -761,6 +783,10 @@ quad's supply pins and elsewhere, at most 1.8%. The first split was 1.0% and
 2.0%. The quad's first sign-off run read 1.04% (7.25 mV at 25.2 mW, fed over
 the whole length of its M7 straps), while the flat six-channel block dropped
 1.55% at 81 mW through the same M8 and M9 mesh, so we moved 0.2% to the quad.
+At 72% of its rows the quad draws the same 25.3 mW from 81% of the area, and
+with the shared straps its drop read 1.43% on VDD and 1.19% on VSS (run
+q05). Its M7 straps, which are its supply pins, therefore stand at 5.4 um
+instead of 10.8 um.
 
 The sign-off command cannot hold the quad to its part. The locked limits
 set ``ir_drop_pct = 3.0``, and the command refuses a configuration that sets
@@ -771,13 +797,14 @@ to 3% on each rail, and each level to its part.
 Pin plan
 ~~~~~~~~
 
-The quad is about 175 um wide and at most 79 um tall, so two copies and a
-channel of about 21 um fit the top's core height of about 181 um.
+The quad is 147.15 um wide and 78.84 um tall (its cells at 72% of its
+rows), so two copies and a channel of 21 um or more fit the top's core
+height of about 180 um.
 
-- The 79 um west edge holds about 1,420 pins at every second track (about
-  820 on M4 and 600 on M6), and the broadcast takes 1,320 of them.
+- The 79 um west edge holds about 1,400 pins at every second track (about
+  800 on M4 and 600 on M6), and the broadcast takes 1,064 of them.
 - The east edge takes the 1,079 result and best bits, and the south edge the
-  other 302.
+  other 298.
 - ``u_quad_0`` is placed north of the channel. ``u_quad_1`` is placed south
   of it and mirrored about the x axis, so both copies turn their south edge
   to the channel. The north edge, which faces the core boundary, has no
@@ -801,24 +828,34 @@ otherwise. The scan shift test runs through the netlists of both levels.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The top's core is sized from the cells of both levels and the twelve SRAMs
-at 62% and 1.6:1. From the first synthesis that is 2 x 7,368 um2 of quad
-cells, 10,615 um2 of the top's own cells and 7,052 um2 of SRAM outlines,
-32,404 um2 in 52,264 um2, so the core is about 289 x 181 um. The cells of
-both levels take 25,351 um2 of the 45,212 um2 left free by the SRAMs, 56%.
-Every region is kept near that density, and the quad's cells near 57% of
-its own area.
+The outline of the requirements is 62% over the cells of both levels and
+the twelve SRAMs at 1.6:1. From the synthesis above that is 2 x 7,368 um2 of
+quad cells, 10,181 um2 of the top's own cells and 7,052 um2 of SRAM outlines
+in a core of 51,563 um2, about 287 x 180 um. The quads then take 23,203 um2
+of it, and the top's own cells with their scan twins (11,784 um2) would fill
+0.73 of the 16,000 um2 that the quads, the SRAMs, their halos and the pin
+channels leave. Three floorplans at that outline did not route (run record
+t03, section The top at the 62% rule): the streams found no room west of
+the quads, or global routing overflowed on 86,789 gcell edges or more. The
+core therefore grows until the top's own cells fill half of the rows left to
+them, 307.37 x 192.24 um (a die of 60,173 um2), and the die-area goal of the
+specification is listed as missed.
 
-- West, about 75 um: the window banks and the current-MB buffers, with the
-  stream, statistics and first broadcast logic in the channels between the
-  bank columns.
-- Middle: the two quads, north and south, with the channel of about 21 um
-  between them for the candidate generator and the scheduler.
-- East, about 36 um: the compare unit, the result unit, the result queue
-  and the ``res_`` pins.
-- South edge: the command decoder at the ``cmd_`` pins.
-- The statistics unit is placed in one region beside its table and the
-  ``mb_`` pins.
+- West, about 127 um: the window banks in a row of four along the north edge
+  (fields 0 and 1) and along the south edge (fields 2 and 3), each field's
+  pair facing across its own channel. The statistics unit is placed in a
+  region between the rows beside its table and the current-MB buffers,
+  leaving a 6 um strip at the west edge to the skid registers of the
+  ``win_`` and ``mb_`` inputs. The window and current-MB streams, the
+  loaders and the reset unit fill the rest, up to the quads.
+- Middle: the two quads, north and south, with a channel of about 34 um
+  between them for the candidate generator and the scheduler. The command
+  decoder is placed in a region at the channel's east end. No cell is placed
+  in the channel's first 12 um at global placement, because the patch
+  registers, drawn to the quads' west edges at the channel's latitude,
+  otherwise crowd its mouth and route back round the quads' corners.
+- East, 30 um: the compare unit, the result unit, the result queue and the
+  ``res_`` pins. The ``cmd_`` pins stand on the south edge under it.
 
 The floorplan check measures the utilization over both levels, because the
 sign-off figure counts each quad as one whole macro.

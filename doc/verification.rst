@@ -266,9 +266,12 @@ three survivors, all equivalent at the engine's ports:
 
 A test that kills either control survivor cannot be written without
 changing the locked testbench, whose runs are a fixed list of names. The
-control draw's mutant 101 (``~kill[k]`` stuck at 1 in lane 3's
-``advance_a``) looks like the same case as the tag compare for path A, and
-was not examined.
+sign-off run on q06 draws the same three survivors from all modules, and
+three more from the control logic, which were not examined: the lane's
+``kill`` held low in ``advance_a`` of lane 3 (which looks like the same case
+as the tag compare, for path A), and the lane reset stuck low as
+the condition of the stage flags' reset in lanes 2 and 3. The check passes
+at its own bar on both runs.
 
 Other weaknesses found by reasoning:
 

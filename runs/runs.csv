@@ -44,3 +44,13 @@ t02l-top-hold-repair,319019b and working tree,groute,-107.7,-17995.1,-13.5,15996
 t02m-top-route,6eb4106,route,-67.0,-2456.8,3.3,17819,6316,65643,
 t02o-top-tree-own-sinks,e2e3266,route,-108.8,-2758.8,-4.3,13015,11,65643,
 t02p-top-signoff-views,3f941df,route,-60.5,-2029.5,-5.9,11996,2184,65643,
+q05-quad-72,bc2a513,route,11.1,0.0,13.5,0,0,11118,
+q06-quad-straps,17b0b22,route,11.8,0.0,13.9,0,0,11118,
+t03b-top-rule-quad68,305df61 and working tree,place,-361.2,-42227.4,,,,51540,
+t03c-top-rule-east20,bc2a513 and working tree,groute (first route),-339.5,-103983.3,-98.0,305578,,51542,
+t03d-top-rule-east30,bc2a513 and working tree,groute,-235.6,-118884.4,-84.0,107305,,51542,
+t03e-top-share-060,bc2a513 and working tree,groute,-258.1,-9747.6,-135.4,18933,,55130,
+t03j-top-share-055,bc2a513 and working tree,groute,-134.0,-22719.1,-14.7,15152,,56919,
+t03l-top-share-055-mouth,bc2a513 and working tree,groute,-139.5,-50519.8,-9.2,6857,,56919,
+t03n-top-share-050,17b0b22 and working tree,groute,-89.0,-17215.5,-6.7,2268,,59089,
+t03o-top-route,984e839,route,-41.3,-1854.2,7.0,2487,0,59089,

@@ -17,30 +17,30 @@ hoolock_fme,timed_endpoints,121695
 hoolock_fme,wire_length_um,734385
 hoolock_fme12,bench_cycles_per_mb,448
 hoolock_fme12,bench_lanes,8
-hoolock_fme12,cell_area_um2,16506.6
-hoolock_fme12,core_area_um2,65642.7
-hoolock_fme12,die_area_um2,66784.6
+hoolock_fme12,cell_area_um2,15098.9
+hoolock_fme12,core_area_um2,59088.4
+hoolock_fme12,die_area_um2,60172.2
 hoolock_fme12,excepted_endpoints,4
 hoolock_fme12,exceptions,6
-hoolock_fme12,hold_slack_ns,-0.008224
+hoolock_fme12,hold_slack_ns,0.007549
 hoolock_fme12,max_delays_ns,0.6734
 hoolock_fme12,period_ns,0.6734
-hoolock_fme12,power_mw,134.599
-hoolock_fme12,setup_slack_ns,-0.041898
-hoolock_fme12,synth_cells,58857
-hoolock_fme12,timed_endpoints,102927
-hoolock_fme12,wire_length_um,1.20641e+06
+hoolock_fme12,power_mw,125.176
+hoolock_fme12,setup_slack_ns,-0.035381
+hoolock_fme12,synth_cells,56376
+hoolock_fme12,timed_endpoints,97615
+hoolock_fme12,wire_length_um,881754
 hoolock_lane_quad,bench_cycles_per_mb,448
 hoolock_lane_quad,bench_lanes,8
-hoolock_lane_quad,cell_area_um2,8892.75
-hoolock_lane_quad,core_area_um2,13801
-hoolock_lane_quad,die_area_um2,14360.1
+hoolock_lane_quad,cell_area_um2,8949
+hoolock_lane_quad,core_area_um2,11117.8
+hoolock_lane_quad,die_area_um2,11601.3
 hoolock_lane_quad,excepted_endpoints,0
 hoolock_lane_quad,exceptions,2
-hoolock_lane_quad,hold_slack_ns,0.013007
+hoolock_lane_quad,hold_slack_ns,0.013717
 hoolock_lane_quad,period_ns,0.6734
-hoolock_lane_quad,power_mw,25.2727
-hoolock_lane_quad,setup_slack_ns,0.021368
+hoolock_lane_quad,power_mw,25.403
+hoolock_lane_quad,setup_slack_ns,0.011716
 hoolock_lane_quad,synth_cells,52653
 hoolock_lane_quad,timed_endpoints,36376
-hoolock_lane_quad,wire_length_um,368914
+hoolock_lane_quad,wire_length_um,349798

@@ -23,25 +23,26 @@ record. The layout is r22, the same as release 1.0.
 
 ## Twelve-channel build
 
-**Status: first pass, not signed off. Both levels are routed with their GDS
-and had a whole sign-off run each on commit 3f941df: the quad gives SIGNOFF
-PASS, the top SIGNOFF FAIL (see below). RTL freeze is declared at commit
-2224057: the outline at 62% that the frozen RTL gives is a core of 52,264
-um2 (about 289.2 x 180.7 um at 1.6:1) and a die of about 53,280 um2 with the
-1.08 um margin.** Figures name their runs: the quad's come from layout q04
-(its flow unchanged since commit cd9645a) and its whole sign-off run on
-3f941df, the top's from layout t02p (commit 3f941df, laid out on the quad's
-views from that run's SPEF) and its whole sign-off run. `make ci` builds the
-top on the views from the flow's extraction instead (layout t02o, figures
-below). The
-twelve-channel build carries all twelve 1080i60 channels of the encoder at 8
-lanes. At 8 lanes the engine is 164,177 cells, past what one sign-off level
-fits on the sign-off machine, so it is built as two copies of the hardened
-block `hoolock_lane_quad` (four lanes and the second broadcast stage) inside a
-top whose module is still `hoolock_fme`. The define `HOOLOCK_FME12` selects it
-(`designs/hoolock_fme12.json`). The specification derives the hierarchy, the
-quad's ports, the boundary budgets, the clock plan and the split of the drop
-between the levels (Hoolock-FME specification, section Twelve-channel build).
+**Status: not signed off.** The quad `hoolock_lane_quad` gives SIGNOFF PASS
+on its layout q06. The top gives SIGNOFF OPEN on its layout t03o
+(27 checks pass; setup at SS and the die-area goal are open, both
+listed). Both layouts are those that the flow of commit 984e839 builds,
+unchanged since, with `make ci` and with `make signoff-fme12` alike: since
+commit 4735dea both lay out the top on the quad's views from the flow's own
+extraction. Figures
+name their runs: q06 and its whole sign-off run, t03o (its route stage ends
+with the repair on the routed design) and its whole sign-off run, and the
+project's checks across the levels on both sign-off SPEFs.
+
+The twelve-channel build carries all twelve 1080i60 channels of the encoder
+at 8 lanes. At 8 lanes the engine is 161,696 cells, past what one sign-off
+level fits on the sign-off machine, so it is built as two copies of the
+hardened block `hoolock_lane_quad` (four lanes and the broadcast stage)
+inside a top whose module is still `hoolock_fme`. The define `HOOLOCK_FME12`
+selects it (`designs/hoolock_fme12.json`). The specification derives the
+hierarchy, the quad's ports, the boundary budgets, the clock plan, the split
+of the drop between the levels and the top's floorplan (Hoolock-FME
+specification, section Twelve-channel build).
 
 The top, from its routed DEF (the quads drawn as blocks), and the quad:
 
@@ -49,105 +50,125 @@ The top, from its routed DEF (the quads drawn as blocks), and the quad:
 
 ![quad](doc/layout_quad.png)
 
-| target | specification | quad (q04) | top and across levels (t02p) | source |
+| target | specification | quad (q06) | top and across levels (t03o) | source |
 |---|---|---|---|---|
 | cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
-| clock | 1.485 GHz at SS 0.63 V 100 C | setup +21.4 ps, hold +13.0 ps over both modes and three corners | top alone: setup -41.9 ps at SS in func (88 endpoints, worst from the command decoder into the candidate generator), hold -8.2 ps at FF (10 endpoints, scan hops); flat over both levels: setup -41.83 ps (SS), hold -8.25 ps (FF) | sign-off runs; `make flat-timing` |
-| clock insertion, all 40,792 sinks of both levels | at most 380 ps | 175.5 ps (quad alone, flow, SS) | 379.02 / 301.52 / 261.92 ps at SS / TT / FF | `make flat-clock` on both sign-off SPEFs |
-| clock skew, same sinks | at most 60 ps | 25.7 ps (flow, SS) | 68.94 / 58.96 / 56.72 ps: fails at SS | as above |
-| SLVT share over both levels | at most 25% | 22.5% | 19.4% (top 15.5%) | `make vt-share-levels` |
-| outline | 1.6:1 at 62% over both levels' cells | 182.14 x 78.84 um | core 323.73 x 202.77 um (1.60:1), die 66,785 um2: 49.1% by the rule | floorplan logs, `make check` |
-| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 0.90% VDD, 0.89% VSS | top 2.12% VDD, 2.05% VSS at its worst pins (over its 1.8% part on both rails); added at each quad's pins 1.80% / 1.58% VDD and 2.07% / 2.14% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
-| power | none set | 25.27 mW at TT | 134.60 mW at TT, both quads included | sign-off runs, workload activity |
-| routing | signals on M1 to M7 | no overflow, no router marker | global-route overflow 11,996 edges; detailed routing stopped at its limit with 2,184 router markers at the channel's west mouth | flow logs |
-| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 58,871 synthesized | first synthesis, `runs/sizing.rst` |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +11.7 ps, hold +13.7 ps over both modes and three corners | top alone: setup -35.4 ps at SS in func (137 endpoints, from the compare unit's records into u_quad_1 and into their clock-gate enables), hold +7.5 ps; flat over both levels: setup -39.26 ps (SS), hold +7.54 ps (FF) | sign-off runs; `make flat-timing` |
+| clock insertion, all sinks of both levels | at most 380 ps | 172.3 ps (quad alone, flow, SS) | 335.84 / 269.38 / 234.26 ps at SS / TT / FF over 39,464 sinks | `make flat-clock` on both sign-off SPEFs |
+| clock skew, same sinks | at most 60 ps | 15.4 ps (flow, SS) | 58.31 / 49.85 / 46.58 ps | as above |
+| SLVT share over both levels | at most 25% | 22.5% | 18.7% (top 13.3%) | `make vt-share-levels` |
+| outline | 1.6:1 at 62% over both levels' cells, die at most 53,400 um2 | 147.15 x 78.84 um, 72% of its rows | core 307.37 x 192.24 um (1.60:1), die 60,173 um2, 54.1% by the rule: missed | floorplan logs, `make check` |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.16% VDD, 1.15% VSS | top 1.18% VDD, 2.34% VSS at its worst pins (over its 1.8% part on VSS); added at each quad's pins 1.98% / 1.56% VDD and 1.67% / 1.99% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
+| power | none set | 25.40 mW at TT | 125.18 mW at TT, both quads included | sign-off runs, workload activity |
+| routing | signals on M1 to M7 | no overflow, no router marker | 2,487 gcell edges over at global route, no router marker | flow logs |
+| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 56,390 synthesized | synthesis, `runs/sizing.rst` |
 
-The quad's whole sign-off run on q04 (`runs/signoff-quad-q04.rst`; run again
-on 3f941df with the same figures, 31 minutes at `-j 4`) gives SIGNOFF PASS:
-26 checks pass, among them slack in both modes at three corners, DRC, LVS,
-IR drop, clocks, gate simulation, coverage (lines and branches 100%) and
-mutants (90%).
+The quad's whole sign-off run on q06 (31 minutes at `-j 4`):
 
-The top's whole sign-off run on t02p (`runs/signoff-fme12-t02p.rst`, 56
-minutes at `-j 4`) gives SIGNOFF FAIL: 21 checks pass, among them equiv,
-rtl, the cell comparison of LVS, power, IR, levels, bench, gate simulation,
-coverage, mutants, SDC, exceptions and the goals (448 cycles a macroblock at
-8 lanes). Open on rows of `signoff/pending`: slack, routing, DRC and LVS (232
-shorts, all from the router's markers at the channel's west mouth). Failed
-and now listed: electrical (one quad input's slew, two command inputs
-without a port buffer) and clocks (94.8 ps of clock slew at TT at three
-registers of window stream 3). Two rows of the run on t02m (rtl,
-parasitics) had nothing left under them and were removed. `make
-signoff-fme12` itself stopped at the top's clock report (skew 66.9 ps at SS
-on the flow's extraction, `hoolock_fme12_routed_clock`); the rest of its
-steps were run by hand in its order. The first run, on t02m, is in
-`runs/signoff-fme12-t02m.rst`, and the layout trials in
-`runs/t02-top-route.rst`.
+```
+PASS  equiv        5 of 5 items passed, 113 s
+PASS  lvs          7 of 7 items passed, 165 s
+PASS  slack        30 of 30 items passed, 488 s
+PASS  routing      6 of 6 items passed, 748 s
+PASS  ir           2 of 2 items passed, 1014 s
+PASS  drc          3 of 3 items passed, 1624 s
+PASS  mutants      2 of 2 items passed, 1765 s
+SIGNOFF PASS hoolock_lane_quad: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+```
 
-Since commit e2e3266 the top's tree is built over the top's own sinks and
-the quads' clock pins are hung on it afterwards, on the tree net that
-centres the quads' registers on the top's. On t02o, as `make ci` builds it on
-the quad of q04 (the flow's extraction): tree insertion 363.5 / 287.9 /
-250.0 ps and skew 50.6 / 41.7 / 42.0 ps at SS / TT / FF over the top's
-23,328 sinks (t02n, the layout before it: 386.4 ps at SS, over 380, where
-CI stopped), setup -108.8 ps at SS (TNS -2,758.8 ps), hold -4.3 ps at FF on
-two scan hops, 13,015 gcell edges over at global route and 11 router
-markers. No sign-off run was made of t02o.
+The top's whole sign-off run on t03o (44 minutes at `-j 4`):
 
-On the routed netlists of both levels (t02p and q04), the project's own
-checks: the scan shift through all 16 chains (2,548 or 2,549 flops each,
-through both levels' netlists) passes, the four-state reset check passes,
-and the equivalence of each level's routed netlist with its RTL exits 0.
-The quad's floorplan check passes; the top's fails only on utilization
-(0.491 against 0.62). CI runs the same checks on t02o.
+```
+PASS  lvs          7 of 7 items passed, 468 s
+PASS  electrical   13 of 13 items passed, 619 s
+OPEN  slack        35 of 36 items passed, 623 s
+        fail setup/func/SS: -0.035381 ns (at least 0), u_compare.g_record[26].cost_q[14]$_DFF_P_/QN to u_quad_1/best[456]; 137 of 48723 endpoints miss
+PASS  routing      6 of 6 items passed, 928 s
+PASS  clocks       10 of 10 items passed, 1495 s
+PASS  drc          3 of 3 items passed, 2534 s
+OPEN  goals        2 of 3 items passed, 0 s
+        fail die_area_um2: 60172 (at most 53400)
+SIGNOFF OPEN hoolock_fme12 (not signed off): 27 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+```
 
-Open:
+### The closure pass
 
-- the top's outline is larger than the 62% rule gives, because the quads
-  are 58% full inside and the top's own cells would then fill the rest far
-  beyond what the flat block routed; the floorplan check reports the
-  utilization as failing,
-- global routing of the top overflows at the channel's west mouth, which
-  the window streams' nets cross, and in the decoder region at the channel's
-  east end (`hoolock_fme12_groute_overflow`), and detailed routing leaves
-  router markers there (2,184 on t02p, 11 on t02o), with the shorts and
-  rule violations of the routing, DRC and LVS checks,
-- setup at the top (-41.9 ps in sign-off on t02p, -41.83 ps flat; -108.8
-  ps on the flow's extraction of t02o) and hold at FF on scan hops (-8.2 ps
-  on t02p, -4.3 ps on t02o), which the top's hold repair at global route
-  leaves after its second route,
-- the top's clock: window stream 3's gated branches take its skew to 66.9
-  ps at SS on t02p (68.94 ps over both levels) and a clock slew of 94.8 ps
-  at three registers; t02o is within at the top,
-- two command inputs without a port buffer and one quad input over its
-  slew limit on t02p; the top's flow does not yet keep its port buffers
-  from the repairs as the quad's does,
-- the quad's mutants pass at 90% (27 of 30 caught and 2 proved equivalent),
-  and the survivor, a stuck bit in a sum of path B's horizontal filter, has
-  no test that kills it yet,
-- the top drives 260 quad pins that no lane reads from its first broadcast
-  stage, registers that serve no function,
-- the sign-off command cannot tighten the quad's drop bar to its part
-  (tool: the locked limits set `ir_drop_pct` and a configuration may not set
-  it again, tried again with version 1.6d on 2026-12-24); `make ir-levels`
-  adds the two levels' drops at each quad's supply pins and holds the sum to
-  3%, but checks neither part against its share, and the top's own drop
-  (2.12% on VDD, 2.05% on VSS on t02p) is over its 1.8%.
+The first pass (`runs/t02-top-route.rst`, `runs/signoff-fme12-t02p.rst`)
+ended with a top that overflowed global routing by 11,996 to 13,015 gcell
+edges and left 2,184 router markers. The breakdown of that overflow by
+`scripts/congestion_breakdown.py` put 82% to 98% of it at the channel's west
+mouth, where every wire of the top's broadcast stage ran from one quad's pin
+to the same pin of the mirrored copy. The run record
+`runs/t03-top-outline.rst` holds that measurement, its maps and the trials
+that followed:
 
-The sign-off command's equiv check on the top now holds the quads' scan
-inputs low, as the RTL ties them (`[[inserted]] hold` takes instance pins,
-where `ports` takes top ports only), and passes.
+- the twelve-channel build now has one broadcast stage, the quads' own
+  register at their west pins, as the flat build has one (1,320 top
+  registers fewer), and the quads' ports lose the 256 patch bits and 4
+  parameter bits that no lane reads,
+- the quad fills 72% of its rows (147.15 um wide, from 182.14), with its M7
+  straps twice as close, so that its drop stays within its 1.2%,
+- three floorplans at the 62% rule missed (the streams found no room west
+  of the quads, or global routing overflowed on 86,789 edges or more), so
+  the core grows until the top's own cells fill half of the rows left to
+  them: a die of 60,173 um2 against 66,785 um2 in the first pass,
+- a soft blockage keeps the channel's mouth free at global placement, the
+  west inputs' skid registers keep a strip by their pins, and the top keeps
+  its port buffers from the repairs,
+- the route stage of the top ends with a setup repair on the routed,
+  extracted design (`flow/eco.tcl`), which took the flow's setup at SS from
+  -66.9 to -41.3 ps with no router marker,
+- `make signoff-fme12` and CI lay out the top on the same quad views,
+- the quad's three surviving mutants are equivalent at the engine's ports:
+  `make proof-path-b` covers the filter bit, and `make proof-lane` (in CI)
+  proves the lane's beat and abandonment rules that the two control
+  survivors rest on (Hoolock-FME verification notes, Known weaknesses).
 
-The six-channel build is unchanged by this pass: `make digests` on the flow
-of commit e2e3266 (whose place, tree and global-route scripts the quad and
-the top now tune through their own settings) gives the routed DEF
-(`e142b6c29bae0129...145cafda`), the netlist (`e147ecb526dc79e7...83833a17`)
-and the GDS without dates (`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
+Across the levels, on both sign-off SPEFs (`runs/signoff-fme12-t03o.rst`):
+`make flat-timing` passes with its one listed row (setup -39.26 ps at SS in
+func, hold met at every corner in both modes), `make flat-clock` passes
+(skew 58.31 ps at SS, 1.7 ps inside its limit), `make vt-share-levels` and
+`make ir-levels` pass. The CI checks of both levels pass on the same
+layouts: early runs, slack gates, the quad's floorplan check, the scan shift
+through all 16 chains, the four-state reset check and each level's
+equivalence. The top's floorplan check fails only on utilization (0.538
+against 0.62), since the outline is grown.
+
+Open, each in `signoff/pending` with its figure:
+
+- setup at the top, -35.4 ps at SS in sign-off and -39.26 ps flat
+  (`hoolock_fme12:slack`, `flat_setup_ss_func`): the compare unit's clock
+  gates are clocked about 80 ps before the registers' mean, and the bests
+  from the records behind them cross the east strip into `u_quad_1`; the
+  repair on the routed design stops there (-41.3 ps on the flow's
+  extraction, `hoolock_fme12_routed_setup_ss`),
+- the die-area goal: 60,172 um2 against at most 53,400 um2, after three
+  floorplans at the 62% rule missed (`hoolock_fme12:goals`),
+- 2,487 gcell edges over at global route (`hoolock_fme12_groute_overflow`),
+  three quarters at the channel's west mouth, which every broadcast wire
+  crosses; detailed routing leaves no marker,
+- the flow's slack after the tree and at global route, set by its
+  one-period bound on the rst_n input from the tree's mean arrival, which
+  sign-off meets by 373 ps (`hoolock_fme12_cts_setup_ss`,
+  `hoolock_fme12_groute_setup_ss`),
+- the top's own drop on VSS, 2.34% against its part of 1.8%
+  (`hoolock_fme12_ir_part`); the sum at every quad supply pin is within
+  3%, and the sign-off command cannot tighten either level's bar to its
+  part (tool: the locked limits set `ir_drop_pct` and a configuration may
+  not set it again),
+- the top's mutation draw left three survivors and one of its control draw
+  that were not examined (the check passes at its bar).
+
+The six-channel build is unchanged by this pass: `make digests` on commit
+984e839 rebuilds and routes it again with the current flow and gives the
+routed DEF (`e142b6c29bae0129...145cafda`), the netlist
+(`e147ecb526dc79e7...83833a17`) and the GDS without dates
+(`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
 
 `make signoff-fme12` builds both levels from a clean checkout, runs each
-level's sign-off run (the quad first, its views from that run's SPEF) and the
-project's own checks across the levels. `make ci` takes both levels through
-detailed routing to their GDS.
+level's sign-off run, the quad first, and the project's own checks across
+the levels. `make ci` takes both levels through detailed routing to their
+GDS and holds them to the project's checks.
 
 ## Targets and results
 
