@@ -1,7 +1,8 @@
 # QUAD CLOCK PINS
 # A quad's own tree takes its clock pin to its registers, so the pin must be reached earlier than the top's
 # registers by that insertion delay. The tree builder takes it from the timing views and hangs the pins early.
-# Here the balance is measured at the slow corner, from the view's insertion at the slew that the pins see.
+# Here the balance is measured at the slow corner, from the view's insertion at the slew that the pins see, on the
+# pins' estimated arrival less the excess that extraction showed on the long wire to them.
 proc view_table {file kind} {
     # the rising clock tree path of one kind, as pairs of clock slew and delay; a scalar holds for every slew
     set fh [open $file]
@@ -48,6 +49,17 @@ proc corner_middle {pin} {
     expr {($early + $late) / 2.0}
 }
 
+proc hang_wire {} {
+    # the distance in um from the hanging buffer to the driver of its input, or 0 with no such buffer
+    set buffer [[ord::get_db_block] findInst clkbuf_quads_hang]
+    if {$buffer eq "NULL"} { return 0.0 }
+    set net [[$buffer findITerm A] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} { return 0.0 }
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    lassign [[$buffer findITerm A] getAvgXY] found x y
+    ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+}
+
 proc quad_pins {} {
     # each quad's clock pin with its arrival and slew at the slow corner, and the quads' centre on their views
     estimate_parasitics -placement
@@ -55,7 +67,7 @@ proc quad_pins {} {
     set centres {}
     foreach inst $::quads {
         set pin [get_pins [$inst getName]/clk]
-        set arrival [corner_middle $pin]
+        set arrival [expr {[corner_middle $pin] - $::quad_hang_excess * [hang_wire]}]
         set slew [get_property $pin slew_max_rise]
         lappend pins [list [$inst getName] $arrival $slew]
         lappend centres [expr {$arrival + [view_insertion $slew]}]
@@ -173,12 +185,12 @@ if {$off_tree || $centre > $register_mean + $quad_clock_tolerance} {
 }
 
 # DELAY
-# Early pins get a chain of delay buffers between their net and themselves, halfway between the two pins. A buffer
-# that leaves the quads further from the registers than before is taken out again.
+# Early pins get a chain of delay buffers between their net and themselves, halfway between the two pins, while
+# each brings the quads nearer the registers. The buffer that leaves them further than before is taken out again.
 set delay_master [[ord::get_db] findMaster $quad_delay_buffer]
 set delays 0
 lassign [quad_pins] pins centre
-while {$centre < $register_mean - $quad_clock_tolerance && $delays < 20} {
+while {$centre < $register_mean && $delays < 20} {
     set net [[[lindex $quads 0] findITerm clk] getNet]
     set buffer [odb::dbInst_create $block $delay_master clkbuf_quads_delay_$delays]
     set delayed [odb::dbNet_create $block clknet_quads_delay_$delays]
@@ -217,8 +229,8 @@ while {$centre < $register_mean - $quad_clock_tolerance && $delays < 20} {
 # REPORT
 foreach pin $pins {
     lassign $pin name arrival slew
-    puts [format "cts: %s/clk at %.1f ps with a slew of %.1f ps, its registers near %.1f ps by the view" $name $arrival \
-        $slew [expr {$arrival + [view_insertion $slew]}]]
+    puts [format "cts: %s/clk at %.1f ps less the excess, with a slew of %.1f ps, its registers near %.1f ps by the view" \
+        $name $arrival $slew [expr {$arrival + [view_insertion $slew]}]]
 }
 puts [format "cts: at %s the quads' registers centre at %.1f ps and the top's registers' mean is %.1f ps, with %d delay buffers" \
     $setup_corner $centre $register_mean $delays]

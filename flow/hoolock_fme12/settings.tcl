@@ -36,6 +36,10 @@ set place_density 0.75
 set port_buffer_master BUFx2_ASAP7_75t_R
 set port_buffer_options [list -buffer_cell $port_buffer_master]
 set keep_port_buffers 1
+# Repair sized the compare unit's record gates up to the kit's DC clock gates, whose enable setup at SS is 58 to
+# 114 ps against 34 to 68 ps for the plain ones, and their enables then missed by up to 35 ps (t03o). The top's
+# gates keep to the plain cells, which drive up to x5.
+lappend dont_use ICGx*DC_ASAP7*
 
 # CLOCK TREE
 # Leaves of 16 sinks keep the registers' clock slew under 70 ps in the crowded west, where larger clusters left
@@ -44,6 +48,11 @@ set cts_options {-sink_clustering_size 16}
 set block_clock_script flow/hoolock_fme12/quad_clock.tcl
 set quad_delay_buffer BUFx12_ASAP7_75t_SL
 set quad_clock_tolerance 12.0
+# The placement estimate put the quads' pins 23 ps later than the sign-off extraction did on t03o, and the top's
+# registers 2 ps earlier, so that the quads' registers came 29 ps before the top's in flat timing. The excess lies
+# on the quads' 196 um wire from the root buffer, whose slew the estimate put at 126 ps, so the hanging takes off
+# this much for each um of that wire (ps).
+set quad_hang_excess 0.13
 # A pin hung late is taken off the tree and hung again on a tree net within this reach (um) of the quads' own
 # buffer, the nets tried in turn being those whose arrival and distance at this pace (ps a um, buffer included)
 # should suit best, at the slew (ps) assumed at the pins.
