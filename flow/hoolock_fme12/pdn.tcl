@@ -78,3 +78,79 @@ define_pdn_grid -name quads -macro -cells $quad_master -voltage_domains CORE \
 add_pdn_connect -grid quads -layers {M7 M8}
 
 pdngen
+
+# RAIL ENDS
+# The rows stop at each macro's halo, and a rail could run on up to 5.4 um past the last M5 strap of its net. On
+# t03o a clock buffer at such an end beside the statistics table read 16.4 mV on VSS, against 9.8 mV elsewhere,
+# while its VDD strap stood 1 um from the end. Where a net's last strap stands further than this from a row end
+# beside an SRAM (um), the grid is built again with one more strap of that net just inside the end. The quads'
+# edges are left alone, since their west edge takes the broadcast's 1,320 pins.
+set rail_end_reach 1.35
+set rail_end_inset 0.3
+set block [ord::get_db_block]
+lassign $m5_strap m5_width m5_pitch m5_offset
+set straps {}
+foreach net_name {VDD VSS} {
+    dict set straps $net_name {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {abs([ord::dbu_to_microns [$box getDX]] - $m5_width) > 0.001} continue
+            dict lappend straps $net_name [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+        }
+    }
+}
+set feeds {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} continue
+    set box [$inst getBBox]
+    set lx [ord::dbu_to_microns [$box xMin]]
+    set ux [ord::dbu_to_microns [$box xMax]]
+    set ly [ord::dbu_to_microns [$box yMin]]
+    set uy [ord::dbu_to_microns [$box yMax]]
+    foreach {end side} [list [expr {$lx - $macro_halo}] -1 [expr {$ux + $macro_halo}] 1] {
+        if {$end <= $core_x0 + $rail_end_reach || $end >= $core_x1 - $rail_end_reach} continue
+        foreach net_name {VDD VSS} {
+            set nearest ""
+            foreach strap [dict get $straps $net_name] {
+                lassign $strap x y0 y1
+                if {$y0 > $ly || $y1 < $uy || ($x - $end) * $side < 0} continue
+                set distance [expr {abs($x - $end)}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+            if {$nearest ne "" && $nearest <= $rail_end_reach} continue
+            dict set feeds [list $end $side $net_name] 1
+        }
+    }
+}
+
+# Each new strap keeps clear of every strap already there, stepping further in from the end where one is close.
+set taken [concat {*}[dict values $straps]]
+set placed {}
+# Macros stacked in a column share their ends, and a strap runs the core's height.
+foreach feed [dict keys $feeds] {
+    lassign $feed end side net_name
+    set x [expr {$end + $side * $rail_end_inset}]
+    foreach step {0 1 2 3 4} {
+        set clear 1
+        foreach strap $taken {
+            if {abs([lindex $strap 0] - $x) < $m5_width + 0.2} { set clear 0 }
+        }
+        if {$clear} break
+        set x [expr {$x + $side * $rail_end_inset}]
+    }
+    if {!$clear} { error "pdn: no room for a $net_name strap at the rail end at $end um" }
+    lappend taken [list $x 0 0]
+    lappend placed [list $x $net_name]
+}
+if {[llength $placed] > 0} {
+    pdngen -ripup
+    foreach feed $placed {
+        lassign $feed x net_name
+        add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch [expr {$core_x1 - $core_x0}] -nets $net_name \
+            -offset [expr {$x - $core_x0}] -number_of_straps 1
+    }
+    pdngen
+}
+puts "pdn: [llength $placed] straps at rail ends: [join [lmap feed $placed { format "%s %.3f" [lindex $feed 1] [lindex $feed 0] }] {, }]"
