@@ -66,7 +66,7 @@ $(STAMPS)/cts.sum: $(FLOW_DIR)/2_place.odb FORCE
 $(STAMPS)/groute.sum: $(FLOW_DIR)/3_cts.odb FORCE
 	$(call stamp,$@,$< flow/global_route.tcl flow/corner_slack.tcl $(ROUTING_SETTINGS) $(FLOW_COMMON))
 $(STAMPS)/route.sum: $(FLOW_DIR)/4_groute.odb FORCE
-	$(call stamp,$@,$< flow/route.tcl flow/corner_slack.tcl $(ROUTING_SETTINGS) $(FLOW_COMMON))
+	$(call stamp,$@,$< flow/route.tcl flow/corner_slack.tcl $(ROUTING_SETTINGS) $(ECO_SCRIPTS) $(FLOW_COMMON))
 $(STAMPS)/gds.sum: $(FLOW_DIR)/final.odb FORCE
 	$(call stamp,$@,$(FLOW_DIR)/final.def scripts/merge_gds.py)
 $(STAMPS)/picture.sum: $(FLOW_DIR)/final.odb FORCE

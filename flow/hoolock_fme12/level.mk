@@ -9,6 +9,7 @@ FUNC_SDC = constraints/func.sdc
 FLOORPLAN_SCRIPTS = flow/hoolock_fme12/floorplan.tcl flow/hoolock_fme12/pdn.tcl flow/scan_swap.tcl flow/track_phase.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/hoolock_fme12/quad_clock.tcl
+ECO_SCRIPTS = flow/eco.tcl
 SYNTH_INPUTS = designs/hoolock_fme12.json
 PICTURE = doc/layout_fme12.png
 PICTURE_STRAPS = M8,M9
