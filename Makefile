@@ -29,6 +29,7 @@ include tools/tools.mk
 include tools/verify.mk
 include flow/levels.mk
 include flow/fme12.mk
+include tests/proofs/proofs.mk
 
 .PHONY: signoff handoff digests synth floorplan place cts groute route gds picture early check test-check versions clean-flow model-test bench ci FORCE
 .DELETE_ON_ERROR:
@@ -236,7 +237,7 @@ proof-lane:
 # CONTINUOUS INTEGRATION
 # The flow runs at full size through detailed routing. The slack gates read the tree's repair and the routed,
 # extracted design; placement gives up some slack to room around the lanes' interpolation cells by design.
-ci: model-test proof-path-b proof-lane bench route check test-check early
+ci: model-test proof-path-b proof-lane proof-weight proof-decoder-gate proof-cur-fetch bench route check test-check early
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v

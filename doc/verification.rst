@@ -108,6 +108,16 @@ Further checks run in the root ``Makefile``:
   of one lane that keep the quad's two control survivors below out of its
   results, which must fail once a wave can end early, an idle cycle can show
   beat 63, or a wave can have a gap,
+- ``make proof-weight`` (in CI), the proof that the top's multiplier
+  survivor below changes no weighted sample, which must also fail with the
+  bit one place up or with the rounding half moved,
+- ``make proof-decoder-gate`` (in CI), the proof that the top's inverted
+  forced-weight gate below changes no output of the command decoder, which
+  must also fail with unregistered command data or with scan enable high,
+- ``make proof-cur-fetch`` (in CI), the proof that the current-MB stream's
+  early fetch after reset changes no start and no sample, which must also
+  fail once a wave can be prepared 4 cycles after its launch or once the
+  samples are compared in every cycle,
 - ``make handoff`` (outside CI, after a sign-off run), which compares the
   hand-off views with the layout and the sign-off figures and reads them
   back at a minimal top. Its timing read-back must fail with a view of
@@ -273,8 +283,71 @@ as the tag compare, for path A), and the lane reset stuck low as
 the condition of the stage flags' reset in lanes 2 and 3. The check passes
 at its own bar on both runs.
 
+The top's mutation check (run t03o of the twelve-channel build) left four
+survivors, all equivalent at the engine's ports with the test controls held
+low. We proved three of them and argued the fourth. In the bench that the
+sign-off run built, each of the four passed all twelve runs again.
+
+- A wrong reset value of the current-MB stream's fetch flag, the same
+  mutant as in the six-channel run above. With eight lanes the candidate
+  generator takes 21 cycles from a launch to the end of its preparation, so
+  no wave starts sooner than 21 cycles after its announce, which held in
+  the simulator at all 1,254 starts of the twelve runs. ``make
+  proof-cur-fetch`` proves that the stream and the mutant agree on their
+  primed flags wherever the scheduler can decide a start, and on their
+  samples whenever ``cur_valid`` marks a beat, the only cycles in which the
+  lanes take them. The harness (``tests/proofs/cur_fetch.sv``) restates the
+  scheduler's launch, announce and start registers, and models the banks
+  as words that the two streams share only where both read one address at
+  the same time. The clock gates are taken as enables. The proof is a
+  k-induction, with no failure in the first 24 cycles and none after 19
+  good cycles in a row. The extra reads after reset leave the banks
+  unchanged, since a write takes the port in the cycle of a read, which is
+  argued and not proved.
+- A bit of the weight multiplier's second-level sum row lost in its
+  third-level sum (bit 3, path B of lane 1 in quad 1, column 1). It flips
+  bit 3 of the product's sum row alone, since the carries into bit 4 meet
+  only zero bits there. The rounding stage adds its half at bit 4 and the
+  carry row and the shift from bit 5, so bits 3 to 0 of the sum row never
+  carry into the weight. This is the case of the stuck bit below the
+  rounding point above, one level earlier in the multiplier, and it holds
+  for path A too. ``make proof-weight`` proves the weighted samples of
+  ``hoolock_lane_weight`` equal, with the bit lost in all four columns, for
+  every input sequence from a start of zeros.
+- The clock of the gate of channel 7's forced weights for reference field
+  2 inverted in the command decoder. The weights then load at the falling
+  edge inside the cycle that takes the override packet, half a cycle early
+  and with the same data, since the command skid holds the beat for the
+  whole cycle. The decoder reads them only in the cycle after a descriptor
+  header, and it takes no packet in that cycle. ``make proof-decoder-gate``
+  models both edges of the clock and proves the decoder's outputs equal in
+  every half cycle, with its inputs changing at rising edges only and scan
+  held off. With scan enable high the mutant shows at the ports of the RTL,
+  and the sign-off command holds the test controls low. The half-cycle path
+  that the mutant would give the enable and the data is a timing matter
+  outside a cycle-level proof.
+- An announce strobe stuck high for the anchor row register of window
+  stream 3, the same mutant as in the six-channel run above. With eight
+  lanes the stream takes the head MB's own anchor in waves 3 and 4 and the
+  derived anchor of symmetric pair 1 in waves 5 and 6. Neither source
+  changes between a wave's announce and its start, and the derived anchor
+  that each wave's preparation writes again after its announce comes from
+  the same head. In the simulator a shadow of the mutant's register matched
+  the anchor row at all 685 first beats of stream 3 over the twelve runs. A
+  copy of the RTL with the strobe stuck in stream 3 passed all twelve runs,
+  while a copy with it stuck in stream 1, which takes the head's own anchor
+  in wave 6 after the head has moved on, failed eight. We have no proof of
+  this case, since it rests on the candidate generator's arithmetic giving
+  the same anchor twice.
+
+No test could be added for any of them, since the locked testbench reads
+only the case folders of its fixed runs, and every one of them exists.
+
 Other weaknesses found by reasoning:
 
+- No case sends an override packet for channel 7, so the runs never load
+  that channel's forced-weight registers (a count in an instrumented copy
+  of the RTL over all twelve runs).
 - Path A is checked only at the positions that the nine-point cross
   reaches (integer, and half and quarter positions on a row or column).
   Path B follows the standard's process at all 16 backward fractions since
