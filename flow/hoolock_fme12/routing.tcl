@@ -12,6 +12,6 @@ set groute_repairs {hold}
 # generator's inputs) and behind the compare unit's clock gates, which global routing's repair could not reach
 # without raising the overflow. They are repaired on the routed, extracted design.
 set eco_script flow/eco.tcl
-set eco_setup_margin 10
+set eco_setup_margin 16
 set eco_buffer_percent 2
 set eco_area_per_period 20
