@@ -97,11 +97,13 @@ vt-share-levels-bad: $(TOP_LAYOUT)/final.def $(QUAD_LAYOUT)/final.def
 		echo "vt-share-levels-bad: failed as it must"
 
 # STATIC DROP
-# The top's drop at each quad's supply pins and the quad's own worst drop, from the sign-off runs of both levels.
+# The top's drop at each quad's supply pins and the quad's own worst drop, from the sign-off runs of both levels,
+# and each level within its part of the limit (the specification, section Supply drop).
+DROP_PARTS = top=1.8,block=1.2
 ir-levels:
 	python3 scripts/ir_levels.py --top $(TOP_SIGNOFF) --top-def $(TOP_LAYOUT)/final.def --block $(QUAD_SIGNOFF) \
 		--block-def $(QUAD_LAYOUT)/final.def --instances $(subst $(space),$(comma),$(QUAD_INSTANCES)) \
-		--limits signoff/$(TOP_LEVEL).limits.toml
+		--limits signoff/$(TOP_LEVEL).limits.toml --parts $(DROP_PARTS)
 
 # The including Makefile keeps its own default goal.
 .DEFAULT_GOAL := $(levels_goal)

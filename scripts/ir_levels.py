@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--block-def", required=True, help="the block's final DEF")
     parser.add_argument("--instances", required=True, help="the block's instances in the top, as u_quad_0,u_quad_1")
     parser.add_argument("--limits", required=True, help="the locked limits file that holds ir_drop_pct")
+    parser.add_argument("--parts", help="each level's part of the limit in percent, as top=1.8,block=1.2")
     args = parser.parse_args()
     failures = 0
 
@@ -103,6 +104,18 @@ def main():
     except (DropError, tomllib.TOMLDecodeError, KeyError):
         print(f"FAIL  {args.limits}: no [limits] ir_drop_pct")
         return 1
+
+    parts = {}
+    if args.parts:
+        try:
+            parts = {name: float(value) for name, value in (item.split("=") for item in args.parts.split(","))}
+        except ValueError:
+            print(f"FAIL  --parts {args.parts}: not name=percent pairs")
+            return 1
+        unknown = set(parts) - {"top", "block"}
+        if unknown or sum(parts.values()) > limit:
+            print(f"FAIL  --parts {args.parts}: levels other than top and block, or more than {limit:g}% in all")
+            return 1
 
     # EACH LEVEL
     found = {}
@@ -124,6 +137,8 @@ def main():
         worst = 100.0 * max(level["drops"].values()) / supply
         report(abs(worst - level["pct"]) <= REPORT_BOUND_PCT,
                f"{name}: worst drop {worst:.4f}% from its voltage files, {level['pct']:.4f}% in its report")
+        if name in parts:
+            report(worst <= parts[name], f"{name}: worst drop {worst:.2f}% against its part of {parts[name]:g}%")
         found[name] = level
 
     # BOTH LEVELS

@@ -33,7 +33,7 @@ def write_run(folder, layout, drops_mv, pct=None):
         (folder / "ir" / f"{rail}.voltage.csv").write_text("\n".join(rows) + "\n")
 
 
-def run(tmp_path, top_drops, block_drops, block_pct=None, stale=False):
+def run(tmp_path, top_drops, block_drops, block_pct=None, stale=False, parts=None):
     for name in ("top.def", "quad.def", "limits.toml"):
         (tmp_path / name).write_text(LIMITS if name == "limits.toml" else f"DESIGN {name} ;\n")
     write_run(tmp_path / "top", tmp_path / "top.def", top_drops)
@@ -43,12 +43,15 @@ def run(tmp_path, top_drops, block_drops, block_pct=None, stale=False):
     command = [sys.executable, str(SCRIPT), "--top", str(tmp_path / "top"), "--top-def", str(tmp_path / "top.def"),
                "--block", str(tmp_path / "quad"), "--block-def", str(tmp_path / "quad.def"),
                "--instances", "u_quad_0,u_quad_1", "--limits", str(tmp_path / "limits.toml")]
+    if parts:
+        command += ["--parts", parts]
     result = subprocess.run(command, capture_output=True, text=True)
     return result.returncode, result.stdout
 
 
 TOP = {"VDD": {"u_buf": 12.0, "u_quad_0": 8.0, "u_quad_1": 9.5}, "VSS": {"u_buf": 7.0, "u_quad_0": 6.0, "u_quad_1": 4.0}}
 QUAD = {"VDD": {"r0": 11.0, "r1": 3.0}, "VSS": {"r0": 6.0, "r1": 9.0}}
+QUAD_LOW = {"VDD": {"r0": 8.0, "r1": 3.0}, "VSS": {"r0": 6.0, "r1": 7.5}}
 
 
 def test_drops_added_within_limit_pass(tmp_path):
@@ -83,3 +86,22 @@ def test_missing_run_fails(tmp_path):
     assert result.returncode == 1, result.stdout
     assert f"FAIL  no {tmp_path / 'quad' / 'ir' / 'VSS.voltage.csv'}" in result.stdout
     assert "top VDD: 12.00 mV (1.71%) at its worst pin" in result.stdout
+
+
+def test_levels_within_their_parts_pass(tmp_path):
+    code, output = run(tmp_path, TOP, QUAD_LOW, parts="top=1.8,block=1.2")
+    assert code == 0, output
+    assert "ok    top: worst drop 1.71% against its part of 1.8%" in output
+    assert "ok    block: worst drop 1.14% against its part of 1.2%" in output
+
+
+@pytest.mark.parametrize("quad, parts, message", [
+    (QUAD, "top=1.8,block=1.2", "FAIL  block: worst drop 1.57% against its part of 1.2%"),
+    (QUAD_LOW, "top=1.6,block=1.2", "FAIL  top: worst drop 1.71% against its part of 1.6%"),
+    (QUAD_LOW, "top=2.0,block=1.2", "more than 3% in all"),
+    (QUAD_LOW, "top:1.8", "not name=percent pairs"),
+])
+def test_level_over_its_part_fails(tmp_path, quad, parts, message):
+    code, output = run(tmp_path, TOP, quad, parts=parts)
+    assert code == 1, output
+    assert message in output
