@@ -764,6 +764,13 @@ One clock, ``core_clk``, enters at the top's southwest corner. Each quad has
 its own tree from its ``clk`` pin at the middle of its south edge, and its
 timing view carries that tree's insertion. The top's tree reaches each
 quad's ``clk`` pin earlier than its own registers by the quad's insertion.
+Both pins hang on one buffer between them, driven from the top's tree net
+that centres the quads' registers nearest the top's. The placement estimate
+puts a long wire from the root too late (by 23 ps over 196 um on run t03o),
+so the flow takes an allowance for that wire off the estimate and no longer
+hangs the quads on the root net. The top's clock gates are the kit's plain
+ICG cells, since the DC cells' enable setup (up to 114 ps at SS) left the
+compare unit's record gates no time.
 Every sink of both levels (39,452 registers and the twelve SRAM clock
 pins) must then stay within 380 ps of insertion and 60 ps of skew at every
 corner.

@@ -283,9 +283,9 @@ as the tag compare, for path A), and the lane reset stuck low as
 the condition of the stage flags' reset in lanes 2 and 3. The check passes
 at its own bar on both runs.
 
-The top's mutation check (run t03o of the twelve-channel build) left four
-survivors, all equivalent at the engine's ports with the test controls held
-low. We proved three of them and argued the fourth. In the bench that the
+The top's mutation check (runs t03o, t04c and t04f of the twelve-channel
+build) left four survivors, all equivalent at the engine's ports with the
+test controls held low. We proved three of them and argued the fourth. In the bench that the
 sign-off run built, each of the four passed all twelve runs again.
 
 - A wrong reset value of the current-MB stream's fetch flag, the same

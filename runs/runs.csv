@@ -54,3 +54,9 @@ t03j-top-share-055,bc2a513 and working tree,groute,-134.0,-22719.1,-14.7,15152,,
 t03l-top-share-055-mouth,bc2a513 and working tree,groute,-139.5,-50519.8,-9.2,6857,,56919,
 t03n-top-share-050,17b0b22 and working tree,groute,-89.0,-17215.5,-6.7,2268,,59089,
 t03o-top-route,984e839,route,-41.3,-1854.2,7.0,2487,0,59089,
+t04a-top-clock-gates,fe7cb29,route,9.8,0.0,9.2,2402,0,59089,
+t04b-top-west-strip,fe7cb29 and working tree,groute,-10.6,-51.7,-14.4,2019,,59089,
+t04d-top-west-strip-20,fe7cb29 and working tree,groute,-72.9,-2301.8,-1.7,8143,,59089,
+t04e-top-west-strip-decoder,6d4de6f and working tree,route,9.6,0.0,8.1,5224,0,59089,
+t04c-top-slew-round,6d4de6f,route,9.8,0.0,9.2,2402,0,59089,
+t04f-top-eco-margin,462f42f,route,11.1,0.0,9.2,2402,0,59089,

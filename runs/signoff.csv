@@ -17,19 +17,19 @@ hoolock_fme,timed_endpoints,121695
 hoolock_fme,wire_length_um,734385
 hoolock_fme12,bench_cycles_per_mb,448
 hoolock_fme12,bench_lanes,8
-hoolock_fme12,cell_area_um2,15098.9
+hoolock_fme12,cell_area_um2,14775.1
 hoolock_fme12,core_area_um2,59088.4
 hoolock_fme12,die_area_um2,60172.2
 hoolock_fme12,excepted_endpoints,4
 hoolock_fme12,exceptions,6
-hoolock_fme12,hold_slack_ns,0.007549
+hoolock_fme12,hold_slack_ns,0.008756
 hoolock_fme12,max_delays_ns,0.6734
 hoolock_fme12,period_ns,0.6734
-hoolock_fme12,power_mw,125.176
-hoolock_fme12,setup_slack_ns,-0.035381
+hoolock_fme12,power_mw,123.447
+hoolock_fme12,setup_slack_ns,0.01425
 hoolock_fme12,synth_cells,56376
 hoolock_fme12,timed_endpoints,97615
-hoolock_fme12,wire_length_um,881754
+hoolock_fme12,wire_length_um,889397
 hoolock_lane_quad,bench_cycles_per_mb,448
 hoolock_lane_quad,bench_lanes,8
 hoolock_lane_quad,cell_area_um2,8949

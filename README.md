@@ -23,16 +23,16 @@ record. The layout is r22, the same as release 1.0.
 
 ## Twelve-channel build
 
-**Status: not signed off.** The quad `hoolock_lane_quad` gives SIGNOFF PASS
-on its layout q06. The top gives SIGNOFF OPEN on its layout t03o
-(27 checks pass; setup at SS and the die-area goal are open, both
-listed). Both layouts are those that the flow of commit 984e839 builds,
-unchanged since, with `make ci` and with `make signoff-fme12` alike: since
-commit 4735dea both lay out the top on the quad's views from the flow's own
-extraction. Figures
-name their runs: q06 and its whole sign-off run, t03o (its route stage ends
-with the repair on the routed design) and its whole sign-off run, and the
-project's checks across the levels on both sign-off SPEFs.
+**Status: not signed off, because of the die-area goal alone.** The quad
+`hoolock_lane_quad` gives SIGNOFF PASS on its layout q06. The top gives
+SIGNOFF OPEN on its layout t04f: 28 checks pass, setup and hold among them,
+and the one item open is the die-area goal (60,172 um2 against at most
+53,400 um2), listed after three floorplans at the 62% rule missed. The
+project's checks across the levels all pass on both sign-off SPEFs. Both
+layouts are those that commit 462f42f builds, with `make ci` and with `make
+signoff-fme12` alike. Figures name their runs: q06 and its whole sign-off
+run, t04f and its whole sign-off run (`runs/signoff-fme12-t04f.rst`), and the
+checks across the levels on both sign-off SPEFs.
 
 The twelve-channel build carries all twelve 1080i60 channels of the encoder
 at 8 lanes. At 8 lanes the engine is 161,696 cells, past what one sign-off
@@ -50,18 +50,18 @@ The top, from its routed DEF (the quads drawn as blocks), and the quad:
 
 ![quad](doc/layout_quad.png)
 
-| target | specification | quad (q06) | top and across levels (t03o) | source |
+| target | specification | quad (q06) | top and across levels (t04f) | source |
 |---|---|---|---|---|
 | cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
-| clock | 1.485 GHz at SS 0.63 V 100 C | setup +11.7 ps, hold +13.7 ps over both modes and three corners | top alone: setup -35.4 ps at SS in func (137 endpoints, from the compare unit's records into u_quad_1 and into their clock-gate enables), hold +7.5 ps; flat over both levels: setup -39.26 ps (SS), hold +7.54 ps (FF) | sign-off runs; `make flat-timing` |
-| clock insertion, all sinks of both levels | at most 380 ps | 172.3 ps (quad alone, flow, SS) | 335.84 / 269.38 / 234.26 ps at SS / TT / FF over 39,464 sinks | `make flat-clock` on both sign-off SPEFs |
-| clock skew, same sinks | at most 60 ps | 15.4 ps (flow, SS) | 58.31 / 49.85 / 46.58 ps | as above |
-| SLVT share over both levels | at most 25% | 22.5% | 18.7% (top 13.3%) | `make vt-share-levels` |
-| outline | 1.6:1 at 62% over both levels' cells, die at most 53,400 um2 | 147.15 x 78.84 um, 72% of its rows | core 307.37 x 192.24 um (1.60:1), die 60,173 um2, 54.1% by the rule: missed | floorplan logs, `make check` |
-| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.16% VDD, 1.15% VSS | top 1.18% VDD, 2.34% VSS at its worst pins (over its 1.8% part on VSS); added at each quad's pins 1.98% / 1.56% VDD and 1.67% / 1.99% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
-| power | none set | 25.40 mW at TT | 125.18 mW at TT, both quads included | sign-off runs, workload activity |
-| routing | signals on M1 to M7 | no overflow, no router marker | 2,487 gcell edges over at global route, no router marker | flow logs |
-| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 56,390 synthesized | synthesis, `runs/sizing.rst` |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +11.7 ps, hold +13.7 ps over both modes and three corners | top alone: setup +14.2 ps, hold +8.8 ps over both modes and three corners; flat over both levels: setup +8.48 ps (SS), hold +8.75 ps (FF) | sign-off runs; `make flat-timing` |
+| clock insertion, all sinks of both levels | at most 380 ps | 172.3 ps (quad alone, flow, SS) | 317.35 / 251.00 / 215.81 ps at SS / TT / FF over 39,464 sinks | `make flat-clock` on both sign-off SPEFs |
+| clock skew, same sinks | at most 60 ps | 15.4 ps (flow, SS) | 48.00 / 41.69 / 39.11 ps | as above |
+| SLVT share over both levels | at most 25% | 22.5% | 18.3% (top 12.2%) | `make vt-share-levels` |
+| outline | 1.6:1 at 62% over both levels' cells, die at most 53,400 um2 | 147.15 x 78.84 um, 72% of its rows | core 307.37 x 192.24 um (1.60:1), die 60,172 um2, 54.1% by the rule: missed | floorplan logs, `make check` |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.16% VDD, 1.15% VSS | top 1.14% VDD, 0.91% VSS at its worst pins; added at each quad's pins 1.98% / 1.56% VDD and 1.67% / 1.99% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
+| power | none set | 25.40 mW at TT | 123.4 mW at TT, both quads included | sign-off runs, workload activity |
+| routing | signals on M1 to M7 | no overflow, no router marker | 2,402 gcell edges over at global route, no router marker | flow logs |
+| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 56,376 synthesized | synthesis, sign-off run |
 
 The quad's whole sign-off run on q06 (31 minutes at `-j 4`):
 
@@ -76,19 +76,20 @@ PASS  mutants      2 of 2 items passed, 1765 s
 SIGNOFF PASS hoolock_lane_quad: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 ```
 
-The top's whole sign-off run on t03o (44 minutes at `-j 4`):
+The top's whole sign-off run on t04f (49 minutes at `-j 4`):
 
 ```
-PASS  lvs          7 of 7 items passed, 468 s
-PASS  electrical   13 of 13 items passed, 619 s
-OPEN  slack        35 of 36 items passed, 623 s
-        fail setup/func/SS: -0.035381 ns (at least 0), u_compare.g_record[26].cost_q[14]$_DFF_P_/QN to u_quad_1/best[456]; 137 of 48723 endpoints miss
-PASS  routing      6 of 6 items passed, 928 s
-PASS  clocks       10 of 10 items passed, 1495 s
-PASS  drc          3 of 3 items passed, 2534 s
+PASS  lvs          7 of 7 items passed, 768 s
+PASS  electrical   13 of 13 items passed, 812 s
+PASS  slack        36 of 36 items passed, 819 s
+PASS  routing      6 of 6 items passed, 1410 s
+PASS  ir           2 of 2 items passed, 1499 s
+PASS  clocks       10 of 10 items passed, 1747 s
+PASS  drc          3 of 3 items passed, 2825 s
+PASS  mutants      2 of 2 items passed, 2928 s
 OPEN  goals        2 of 3 items passed, 0 s
         fail die_area_um2: 60172 (at most 53400)
-SIGNOFF OPEN hoolock_fme12 (not signed off): 27 passed; open: slack, goals; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF OPEN hoolock_fme12 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
 ### The closure pass
@@ -124,43 +125,59 @@ that followed:
   proves the lane's beat and abandonment rules that the two control
   survivors rest on (Hoolock-FME verification notes, Known weaknesses).
 
-Across the levels, on both sign-off SPEFs (`runs/signoff-fme12-t03o.rst`):
-`make flat-timing` passes with its one listed row (setup -39.26 ps at SS in
-func, hold met at every corner in both modes), `make flat-clock` passes
-(skew 58.31 ps at SS, 1.7 ps inside its limit), `make vt-share-levels` and
-`make ir-levels` pass. The CI checks of both levels pass on the same
-layouts: early runs, slack gates, the quad's floorplan check, the scan shift
-through all 16 chains, the four-state reset check and each level's
-equivalence. The top's floorplan check fails only on utilization (0.538
-against 0.62), since the outline is grown.
+That pass ended with the top at -35.4 ps of setup in sign-off and -39.26 ps
+in flat timing (`runs/signoff-fme12-t03o.rst`). The second pass
+(`runs/t04-top-closure.rst`) found the causes by endpoint and fixed each in
+the top's flow:
+
+- repair had sized 275 of the top's clock gates up to the kit's DC cells,
+  whose enable setup is up to 114 ps at SS, and the compare unit's record
+  gates missed; the top now keeps to the plain ICG cells,
+- the tree hung the quads on the root net by a placement estimate that put
+  their 196 um wire 23 ps too late, so their registers came 29 ps before
+  the top's; the hanging now takes an allowance for that wire off the
+  estimate (the quads' registers now centre 11 ps after the top's),
+- a rail ran up to 5.4 um past its last M5 strap at an SRAM's halo, where
+  the top's VSS drop peaked at 2.34%; the grid now adds a strap of each
+  supply within 1.35 um of every such row end (0.91% now),
+- the repair on the routed design gets a second round that sizes up the
+  drivers of the nets that its new routes left over their slew limit, and
+  keeps 16 ps of setup in hand, since flat timing refers the port budgets
+  to the mean over both levels' sinks, 5.3 ps later than the top's own,
+- `make ir-levels` holds each level's drop to its part as well as the sum,
+- three of the top's four mutation survivors are proved equivalent by
+  `make proof-weight`, `make proof-decoder-gate` and `make proof-cur-fetch`
+  (in CI), and the fourth is argued (Hoolock-FME verification notes, Known
+  weaknesses).
+
+Across the levels, on both sign-off SPEFs (`runs/signoff-fme12-t04f.rst`):
+`make flat-timing` passes with no row listed (setup +8.48 ps at SS, hold
++8.75 ps at FF), `make flat-clock` passes (skew 48.00 ps at SS), and `make
+vt-share-levels` and `make ir-levels` pass. The CI checks of both levels pass
+on the same layouts: early runs, slack gates, the quad's floorplan check, the
+scan shift through all 16 chains, the four-state reset check and each
+level's equivalence. The top's floorplan check fails only on utilization
+(0.538 against 0.62), since the outline is grown.
 
 Open, each in `signoff/pending` with its figure:
 
-- setup at the top, -35.4 ps at SS in sign-off and -39.26 ps flat
-  (`hoolock_fme12:slack`, `flat_setup_ss_func`): the compare unit's clock
-  gates are clocked about 80 ps before the registers' mean, and the bests
-  from the records behind them cross the east strip into `u_quad_1`; the
-  repair on the routed design stops there (-41.3 ps on the flow's
-  extraction, `hoolock_fme12_routed_setup_ss`),
 - the die-area goal: 60,172 um2 against at most 53,400 um2, after three
   floorplans at the 62% rule missed (`hoolock_fme12:goals`),
-- 2,487 gcell edges over at global route (`hoolock_fme12_groute_overflow`),
-  three quarters at the channel's west mouth, which every broadcast wire
-  crosses; detailed routing leaves no marker,
-- the flow's slack after the tree and at global route, set by its
-  one-period bound on the rst_n input from the tree's mean arrival, which
-  sign-off meets by 373 ps (`hoolock_fme12_cts_setup_ss`,
-  `hoolock_fme12_groute_setup_ss`),
-- the top's own drop on VSS, 2.34% against its part of 1.8%
-  (`hoolock_fme12_ir_part`); the sum at every quad supply pin is within
-  3%, and the sign-off command cannot tighten either level's bar to its
-  part (tool: the locked limits set `ir_drop_pct` and a configuration may
-  not set it again),
-- the top's mutation draw left three survivors and one of its control draw
-  that were not examined (the check passes at its bar).
+- 2,402 gcell edges over at global route (`hoolock_fme12_groute_overflow`),
+  87% at the channel's west mouth, which every broadcast wire crosses, and
+  12% at the decoder's end of the channel; detailed routing leaves no
+  marker, and three more floorplan trials did not bring it down
+  (`runs/t04-top-closure.rst`, section Congestion trials),
+- the flow's setup at global route, -42.8 ps at SS, where only hold is
+  repaired because the slew and setup repair there raised the overflow
+  (`hoolock_fme12_groute_setup_ss`); the repair on the routed design ends at
+  +11.1 ps,
+- the sign-off command cannot hold either level to its part of the drop
+  (tool: the locked limits set `ir_drop_pct` and a configuration may not set
+  it again); `make ir-levels` stands in and passes.
 
-The six-channel build is unchanged by this pass: `make digests` on commit
-984e839 rebuilds and routes it again with the current flow and gives the
+The six-channel build is unchanged by both passes: `make digests` from a
+clean flat build on commit 12f93cd's flow (unchanged for it since) gives the
 routed DEF (`e142b6c29bae0129...145cafda`), the netlist
 (`e147ecb526dc79e7...83833a17`) and the GDS without dates
 (`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
