@@ -216,6 +216,9 @@ port                                            in reset
                                                 low
 ``win_``, ``mb_`` and ``cmd_`` inputs           beats taken at the first four edges after
                                                 ``rst_n`` falls are lost
+``rst_n``                                       low at one rising edge of ``clk`` is a reset;
+                                                a pulse that covers no rising edge may be
+                                                missed
 ``scan_out``                                    last flip-flop of each chain, unused outside
                                                 test
 ==============================================  ==============================================
@@ -273,8 +276,8 @@ The encoder must keep the rules of the interface specification (section
 Rules for the encoder). A broken rule can stop the engine, and only a reset
 recovers it. The three that the top's sequencing has to carry are these:
 
-- A field's last statistics beat precedes, on ``mb_``, the luma of that
-  field's first MB. Otherwise an MB can wait for weights whose statistics
+- A field's last statistics beat precedes, on ``mb_``, the last luma beat
+  of that field's first MB. Otherwise an MB can wait for weights whose statistics
   are stuck behind its own luma.
 - The last statistics beat of field F + 2 of a channel is sent only after
   the results of the last MB of field F of that channel have been received,

@@ -60,7 +60,8 @@ interleave row by row.
 - The engine holds ``win_tready`` low while both banks of the pairs hold
   windows that are filled or in use. A bank frees when the last wave of its
   MB has read it. The fill of MB n + 1 therefore runs during MB n, and the
-  fill of MB n + 2 waits for MB n to finish.
+  fill of MB n + 2 waits for MB n to finish. It is also low for up to eight
+  cycles after a beat with ``win_tuser`` high cuts a set short.
 
 Current MB and statistics
 -------------------------
@@ -152,7 +153,8 @@ it on ``cmd_`` and for none ahead of it. Channels 12 to 15 must not be used:
 the engine ignores a packet that names one, and gives an MB that names one
 lambda 0 and scale 32, shift 0 on every reference field, without waiting
 for statistics. ``cmd_ready`` is low while the context queue (two MBs) is
-full and a descriptor header or reference beat waits behind it. Packets are
+full and a descriptor header or reference beat waits behind it, and only
+then, so packets are taken while the queue is full. Packets are
 applied in order, behind any waiting descriptor.
 
 Results
@@ -235,12 +237,14 @@ progress of the engine are undefined.
 
 - The n-th descriptor, the n-th set of windows and the n-th luma packet
   belong to one MB.
-- A field's last statistics beat precedes, on ``mb_``, the luma of the first
-  MB of that field. Otherwise an MB can wait for weights whose statistics
+- A field's last statistics beat precedes, on ``mb_``, the last luma beat of
+  the first MB of that field. Otherwise an MB can wait for weights whose statistics
   are stuck behind its own luma, and the engine stops.
 - The last statistics beat of field F + 2 of a channel is sent only after
   the results of the last MB of field F of that channel have been received,
   because its set replaces that of F.
+- A field's statistics may be sent again once the results of its MBs have
+  been received; the new set replaces the old one.
 - The first statistics beat of a field is accepted at least 64 cycles
   before its last beat, so that the reads of its reference sums have ended.
 - A field named as a reference has had its statistics sent since the last
@@ -252,6 +256,8 @@ Reset
 ``rst_n`` passes two synchronizer stages and a fan-out register, so the
 engine's registers take their reset values at the fourth rising edge after
 ``rst_n`` falls, and run again from the fourth rising edge after it rises.
+``rst_n`` low at one rising edge of ``clk`` is a reset; a pulse that covers no
+rising edge may be missed.
 ``win_tready``, ``mb_tready``, ``cmd_ready`` and ``res_valid`` are low after
 that fourth edge and stay low while the logic is in reset, so no port
 accepts a transfer then. Beats accepted at the first four edges after

@@ -220,7 +220,7 @@ one-way sums lie in -8,160 to 40,800 (17 bits signed), v in -2,611,200 to
   A reaches the integer position and the half and quarter positions on a
   row or column only.
 - Path B evaluates the backward part of a symmetric candidate, whose
-  derived offsets can take any pair in -2 to +2, so it reaches all 16
+  derived offsets take every pair in -2 to +2 but (+2, +2), so it reaches all 16
   fractions. It filters the columns first with cy, then the rows with cx,
   and at the diagonals adds each output's own integer sample with the
   rounding half into the row filter's sum.
@@ -297,8 +297,10 @@ total is below its best. The bests loaded for wave w are the records after
 the merge of waves 0 to w - 2 of the same MB, or 131,071 for waves 0 and 1.
 Totals only grow, and a later candidate with an equal cost never wins, so an
 abandoned candidate could not have won any record, and abandonment changes
-no result. An abandoned lane reports its candidate as not live, and its
-clock stops until its next candidate arrives.
+no result. The final totals are compared too, so a candidate whose final
+totals all reach their bests is reported as not live. An abandoned lane
+reports its candidate as not live, and its clock stops until its next
+candidate arrives.
 
 Weights
 -------
@@ -343,7 +345,9 @@ Reset
 ``rst_n`` is asynchronous and active low. It passes a two-stage synchronizer
 (``hoolock_sync``) and a registered fan-out, so the registers take their
 reset values at the fourth rising edge after ``rst_n`` falls and run again
-from the fourth rising edge after it rises. ``test_mode`` takes ``rst_n`` past the synchronizer for test. Every
+from the fourth rising edge after it rises. ``rst_n`` low at one rising edge of ``clk`` is a reset; a pulse that
+covers no rising edge may be missed. ``test_mode`` takes ``rst_n`` past the
+synchronizer for test. Every
 flip-flop has a synchronous reset or none, so every flip-flop can be a scan
 flip-flop. A reset clears every queue, context, lambda, forced weight,
 weight set and statistics accumulator. SRAM contents are kept but count as
@@ -695,12 +699,14 @@ port                        bits   direction  edge   inside the quad
 ``result_cost[611:0]``      612    out        east   nine totals of 17 bits a lane, from flip-flops
 ``best[458:0]``             459    in         east   the 27 records of 17 bits, into each lane's
                                                      best register through its capture gate
-``param[275:0]``            276    in         south  69 bits a lane, captured by each lane at the
-                                                     first beat of a wave
+``param[275:0]``            276    in         south  69 bits a lane, captured by each lane in the
+                                                     cycle after the pins take ``beat_first``
 ``clk``                     1      in         south  root of the quad's own tree, at the middle of
                                                      the edge
 ``rst[3:0]``                4      in         south  one synchronous reset a lane, from the top's
-                                                     registered reset fan-out
+                                                     registered reset fan-out; the four bits are
+                                                     copies of one reset, asserted and released
+                                                     together
 ``scan_en``                 1      in         south  scan enable and the clock gates' test enable
 ``scan_in[7:0]``            8      in         south  starts of the quad's eight chains
 ``scan_out[7:0]``           8      out        south  ends of the eight chains
@@ -709,8 +715,9 @@ port                        bits   direction  edge   inside the quad
 The west edge takes 1,064 bits, the east edge 1,079 and the south edge 298,
 2,441 in all. Path A alone reads the forward fields' patches, at columns 2
 to 5 of rows 0, 1, 3 and 4 and across row 2, so ``patch0`` and ``patch1``
-carry those 192 bits (rows 0, 1, 3 and 4 of four samples each, then row 2 of
-eight, row 0 lowest) and the quad fills the other bits of each lane's patch
+carry those 192 bits (row 0 in bits 31:0, row 1 in 63:32, row 2 (eight
+samples) in 127:64, row 3 in 159:128 and row 4 in 191:160, the lowest column
+lowest) and the quad fills the other bits of each lane's patch
 with zeros. Bit 27 of a lane's parameter word, the high bit of the backward
 field, is set exactly when bit 1 (symmetric) is, and no lane reads it but
 the lane's assertion on that rule. The quad's port leaves it out and the
