@@ -96,11 +96,12 @@ backward vector vb of field k + 2, derived from vf for each component by
 
 ::
 
-    derive(v) = -((v * db * (512 / df) + 256) >> 9)     for v >= 0
-    derive(v) =   ((-v) * db * (512 / df) + 256) >> 9   for v < 0
+    derive(v) = -((v * db * (512 / df) + 256) >> 9)
 
-where df is the distance of field k, db the distance of field k + 2, and
-512 / df is an integer division. A symmetric candidate with df or db equal
+where df is the distance of field k, db the distance of field k + 2,
+512 / df is an integer division and >> is an arithmetic shift, a floor for
+either sign. A negative component therefore rounds a half-sample tie toward
+zero (v = -3 with df = 2 and db = 1 gives +1, and v = +3 gives -2). A symmetric candidate with df or db equal
 to 0 is invalid.
 
 Regions

@@ -70,8 +70,7 @@ def signed(value, width):
 
 # ARITHMETIC
 def derive(v, df, db):
-    magnitude = (abs(v) * db * (512 // df) + 256) >> 9
-    return -magnitude if v >= 0 else magnitude
+    return -((v * db * (512 // df) + 256) >> 9)
 
 
 def golomb_bits(c):

@@ -114,9 +114,14 @@ def test_golomb_bits():
 def test_derive():
     # 5 x 3 x 256 = 3840, + 256 = 4096, >> 9 = 8
     assert model.derive(5, 2, 3) == -8
-    assert model.derive(-5, 2, 3) == 8
     assert model.derive(0, 2, 3) == 0
     assert model.derive(-7, 4, 4) == 7
+
+    # negative ties round toward plus infinity before the negation: -768 + 256 = -512, >> 9 = -1
+    assert model.derive(-5, 2, 3) == 7
+    assert model.derive(-3, 2, 1) == 1
+    assert model.derive(-77, 2, 1) == 38
+    assert model.derive(3, 2, 1) == -2
 
 
 # SELECTION

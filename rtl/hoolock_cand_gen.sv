@@ -381,13 +381,15 @@ module hoolock_cand_gen
   end
 
   // STAGE 5: BITS AND ROUNDED PRODUCT
+  // The standard shifts the signed product arithmetically, so a negative component rounds its magnitude with
+  // 255 and a tie goes toward zero.
   logic [5:0]  bits5;
   logic [16:0] derived5;
 
   /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
     logic [29:0] total;
-    total = 30'(pair4[0]) + {1'b0, pair4[1], 8'd0} + 30'd256;
+    total = 30'(pair4[0]) + {1'b0, pair4[1], 8'd0} + (negative_s[4] ? 30'd255 : 30'd256);
     bits5 <= 6'({length_x4, 1'b0}) + 6'({length_y4, 1'b0}) + 6'd2;
     derived5 <= total[25:9];
   end
