@@ -112,11 +112,14 @@ module hoolock_fme_tb;
 
   // RESET PLAN
   // A run with resets goes through a list of steps, each a case that runs until its trigger and is then cut
-  // by a reset, except the last, which runs to its end.
+  // by a reset of its own width in edges, except the last, which runs to its end. Each step after the first
+  // has its own stall profile.
   typedef enum int {AT_WIN_BEAT, AT_READY, AT_WORD, TO_END} trigger_t;
   string plan_case [$];
   trigger_t plan_trigger [$];
   int plan_value [$];
+  int plan_hold [$];
+  string plan_profile [$];
   int plan_step = 0;
 
   // RUN STATE
@@ -128,6 +131,9 @@ module hoolock_fme_tb;
   phase_t phase = START;
   int since_fall = 0;
   int since_rise = 0;
+  logic [4:0] rst_seen = '1;              // rst_n at this edge and the four before it
+  int reset_age = 0;                      // edges since the last cut's reset fell
+  bit reloaded = 1'b0;
   bit sources_on = 1'b0;
   bit first_offer = 1'b0;
   int cmd_index = 0;
@@ -423,6 +429,10 @@ module hoolock_fme_tb;
         add_step("ties", AT_READY, 24);
         add_step("ties", AT_READY, 90);
         add_step("ties", AT_READY, 700);
+        // Resets of one edge at every cycle of a wave, each after the first MB's results are out, so that a
+        // reset that leaves state behind shows in the results of the next step. Without stalls the waves keep
+        // the same phase to the trigger, so the 64 steps meet every beat of a wave.
+        for (int k = 0; k < WAVE_CYCLES; k++) add_cut("ties", AT_READY, 1100 + k, 1, "none");
         add_step("forced", AT_WORD, WORDS_PER_MB + 12);
         add_step("fractions", AT_WORD, 4 * WORDS_PER_MB);
         add_step("sets", TO_END, 0);
@@ -447,10 +457,17 @@ module hoolock_fme_tb;
                test_name, seed, profile, period_ns, LANES, WAVES);
   end
 
-  task automatic add_step(input string name, input trigger_t trigger, input int value);
+  task automatic add_cut(input string name, input trigger_t trigger, input int value, input int hold,
+                         input string profile);
     plan_case.push_back(name);
     plan_trigger.push_back(trigger);
     plan_value.push_back(value);
+    plan_hold.push_back(hold);
+    plan_profile.push_back(profile);
+  endtask
+
+  task automatic add_step(input string name, input trigger_t trigger, input int value);
+    add_cut(name, trigger, value, RESET_HOLD, "light");
   endtask
 
   function automatic bit step_done();
@@ -479,8 +496,10 @@ module hoolock_fme_tb;
   end
 
   // RESET CHECKS
+  // The registers take their reset values at the fourth edge after an edge with rst_n low, so the outputs seen
+  // at an edge are those of reset when rst_n was low four edges before it.
   task automatic check_reset_ports();
-    if ((since_fall >= 5 && !rst_n) || (rst_n && since_rise >= 1 && since_rise <= 4)) begin
+    if (!rst_seen[4]) begin
       if (win_tready !== 1'b0 || mb_tready !== 1'b0 || cmd_ready !== 1'b0 || res_valid !== 1'b0)
         fail($sformatf("in reset (edge %0d after %s) ready or res_valid not low: win %b mb %b cmd %b res_valid %b",
                        rst_n ? since_rise : since_fall, rst_n ? "rise" : "fall",
@@ -529,8 +548,7 @@ module hoolock_fme_tb;
 
     if (failed) return;
     seen = {res_last, res_data};
-    if (rst_n && since_rise <= 4) fail("result word transferred while in reset");
-    if (!rst_n && since_fall >= 5) fail("result word transferred while in reset");
+    if (!rst_seen[4]) fail("result word transferred while in reset");
     if (res_index >= res_count)
       fail($sformatf("extra result word %0d: %h %s", res_index, seen, decode(seen, 1'b0)));
     expected = res_mem[res_index][64:0];
@@ -695,6 +713,7 @@ module hoolock_fme_tb;
       since_fall++;
       since_rise = 0;
     end
+    rst_seen = {rst_seen[3:0], rst_n};
     check_reset_ports();
     check_ready_rules();
 
@@ -737,6 +756,8 @@ module hoolock_fme_tb;
                    res_index, case_name, cmd_index, win_index, mb_index);
           sources_on = 1'b0;
           rst_n <= 1'b0;
+          reset_age = 0;
+          reloaded = 1'b0;
           phase = RESTART;
         end else if (res_index == res_count && done_cycle < 0) begin
           done_cycle = cycle;
@@ -744,14 +765,16 @@ module hoolock_fme_tb;
         end
       end
 
-      // reset, then the next case of the plan
+      // reset, then the next case of the plan once the reset has acted
       RESTART: begin
-        if (!rst_n && since_fall >= RESET_HOLD) begin
+        reset_age++;
+        if (!rst_n && since_fall >= plan_hold[plan_step]) rst_n <= 1'b1;
+        if (!reloaded && reset_age >= plan_hold[plan_step] && reset_age >= 4) begin
+          reloaded = 1'b1;
           plan_step++;
           load_case(plan_case[plan_step]);
-          set_profile("light");
+          set_profile(plan_profile[plan_step]);
           restart_streams(4);
-          rst_n <= 1'b1;
         end
         if (rst_n && since_rise == 4) begin
           sources_on = 1'b1;
