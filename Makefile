@@ -162,6 +162,30 @@ check: $(FLOW_DIR)/2_place.odb
 test-check: $(FLOW_DIR)/2_place.odb
 	python3 tests/test_check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt $(CHECK_OPTIONS)
 
+# SCAN ENABLE
+# The shift mode must time scan_en as data into the scan flip-flops and the clock gates' test enables. The second
+# target holds scan_en by case analysis in a copy of the mode's SDC and passes only if the check then fails.
+SHIFT_SDC ?= constraints/shift.sdc
+SHIFT_ENABLE_DIR = $(FLOW_DIR)/shift_enable
+.PHONY: shift-enable shift-enable-held
+shift-enable shift-enable-held: LAYOUT_THREADS = 2
+
+shift-enable: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SHIFT_ENABLE_DIR)
+	FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=$(SHIFT_SDC) \
+		$(call layout,flow/shift_enable.tcl,$(SHIFT_ENABLE_DIR)/free.log); status=$$?; \
+		grep -h "^shift_enable:" $(SHIFT_ENABLE_DIR)/free.log; exit $$status
+
+shift-enable-held: $(FLOW_DIR)/final.odb
+	@mkdir -p $(SHIFT_ENABLE_DIR)
+	{ cat $(SHIFT_SDC); echo "set_case_analysis 1 [get_ports scan_en]"; } > $(SHIFT_ENABLE_DIR)/held.sdc
+	FLOW_IN=$(FLOW_DIR)/final.odb FLOW_SDC=$(SHIFT_ENABLE_DIR)/held.sdc \
+		$(call layout,flow/shift_enable.tcl,$(SHIFT_ENABLE_DIR)/held.log); status=$$?; \
+		grep -h "^shift_enable:" $(SHIFT_ENABLE_DIR)/held.log; \
+		if [ $$status -eq 0 ]; then echo "shift-enable-held: passed with scan_en held"; exit 1; fi; \
+		grep -q "^shift_enable: no max path from scan_en is timed" $(SHIFT_ENABLE_DIR)/held.log \
+		&& echo "shift-enable-held: failed as it must"
+
 early: $(FLOW_DIR)/2_place.odb
 	signoff run signoff/hoolock_fme.toml --early $(FLOW_DIR)/2_place.def --out build/signoff/early
 
@@ -239,6 +263,7 @@ proof-lane:
 # extracted design; placement gives up some slack to room around the lanes' interpolation cells by design.
 ci: model-test proof-path-b proof-lane proof-weight proof-decoder-gate proof-cur-fetch bench route check test-check early
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) shift-enable
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
 	NETLIST=$(FLOW_DIR)/2_place.v python3 -m pytest tests -q
@@ -356,6 +381,7 @@ digests: $(FLOW_DIR)/final.gds
 signoff: route gds picture
 	signoff run signoff/hoolock_fme.toml -j 4 --record
 	$(MAKE) scan-check NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) shift-enable
 	$(MAKE) x-check
 	$(MAKE) equiv NETLIST=$(FLOW_DIR)/final.v
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/2_place.def --synth-area $(SYNTH_DIR)/area.txt

@@ -1,6 +1,4 @@
 set period 10000.0
-# The layout flow sets flow_test_free before reading this file; sign-off reads it without.
-set test_free [expr {[info exists ::flow_test_free] && $::flow_test_free}]
 
 # CLOCKS
 create_clock -name core_clk -period $period [get_ports clk]
@@ -15,10 +13,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROL
-if {!$test_free} {
-    # Every flop shifts, and every clock gate is held open by its test enable.
-    set_case_analysis 1 [get_ports scan_en]
-}
+# scan_en is left free and timed as data from its port, so that its tree into the scan flops and the clock gates'
+# test enables is checked against this period.
 
 # DRIVERS AND LOADS
 set data_inputs [get_ports {rst[*] scan_en scan_in[*] beat_valid beat_first beat_t[*] patch0[*] patch1[*]

@@ -18,9 +18,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
 
 # TEST CONTROL
+# scan_en is left free and timed as data from its port, so that its tree into the scan flops and the clock gates'
+# test enables is checked against this period. The functional paths that this also times are met at the
+# functional period.
 if {!$test_free} {
-    # Every flop shifts, and every clock gate is held open by its test enable.
-    set_case_analysis 1 [get_ports scan_en]
     # The tester drives the reset straight, around the synchronizer.
     set_case_analysis 1 [get_ports test_mode]
 }

@@ -598,7 +598,9 @@ gate passes every edge, so scan shift reaches every register.
 Scan is full scan. The flow swaps every flip-flop for its scan twin after
 the floorplan and stitches 16 chains by location after global placement,
 from ``scan_in[i]`` to ``scan_out[i]`` at the north edge, with ``scan_en``
-on a buffer tree. The shift mode runs at 100 MHz.
+on a buffer tree. The shift mode runs at 100 MHz and times ``scan_en`` as
+data, so its tree into the scan flip-flops and the clock gates' test enables
+is held to the shift period.
 
 Power
 -----

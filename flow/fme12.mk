@@ -40,6 +40,8 @@ fme12-ci: fme12-bench fme12-route fme12-early fme12-slack
 	$(MAKE) LEVEL=$(QUAD_LEVEL) check
 	$(MAKE) LEVEL=$(QUAD_LEVEL) scan-check NETLIST=build/$(QUAD_LEVEL)/flow/final.v
 	$(MAKE) LEVEL=$(TOP_LEVEL) scan-check NETLIST=build/$(TOP_LEVEL)/flow/final.v
+	$(MAKE) LEVEL=$(QUAD_LEVEL) shift-enable shift-enable-held
+	$(MAKE) LEVEL=$(TOP_LEVEL) shift-enable
 	$(MAKE) LEVEL=$(TOP_LEVEL) x-check
 	$(MAKE) LEVEL=$(QUAD_LEVEL) equiv NETLIST=build/$(QUAD_LEVEL)/flow/final.v
 	$(MAKE) LEVEL=$(TOP_LEVEL) equiv NETLIST=build/$(TOP_LEVEL)/flow/final.v
@@ -57,6 +59,8 @@ signoff-fme12:
 	for level in $(FME12_LEVELS); do $(MAKE) LEVEL=$$level check || exit 1; done
 	$(MAKE) LEVEL=$(QUAD_LEVEL) scan-check NETLIST=build/$(QUAD_LEVEL)/flow/final.v
 	$(MAKE) LEVEL=$(TOP_LEVEL) scan-check NETLIST=build/$(TOP_LEVEL)/flow/final.v
+	$(MAKE) LEVEL=$(QUAD_LEVEL) shift-enable shift-enable-held
+	$(MAKE) LEVEL=$(TOP_LEVEL) shift-enable
 	$(MAKE) LEVEL=$(TOP_LEVEL) x-check
 	$(MAKE) LEVEL=$(QUAD_LEVEL) equiv NETLIST=build/$(QUAD_LEVEL)/flow/final.v
 	$(MAKE) LEVEL=$(TOP_LEVEL) equiv NETLIST=build/$(TOP_LEVEL)/flow/final.v

@@ -5,6 +5,7 @@ FILE_LIST = $(LEVEL_DIR)/files.f
 SYNTH_DIR = $(LEVEL_DIR)/synth
 FLOW_DIR = $(LEVEL_DIR)/flow
 FUNC_SDC = constraints/quad_func.sdc
+SHIFT_SDC = constraints/quad_shift.sdc
 FLOORPLAN_SCRIPTS = flow/hoolock_lane_quad/floorplan.tcl flow/hoolock_lane_quad/pdn.tcl flow/scan_swap.tcl flow/track_phase.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/cts.tcl
