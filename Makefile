@@ -107,13 +107,14 @@ $(FLOW_DIR)/vt_share.txt: $(FLOW_DIR)/3_cts.odb
 	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(FLOW_DIR)/3_cts.def > $@.new; status=$$?; cat $@.new; mv $@.new $@; exit $$status
 
 # ROUTING
+OVERFLOW_KEY = $(or $(LEVEL),$(TOP))_groute_overflow
 $(FLOW_DIR)/4_groute.odb: $(STAMPS)/groute.sum
 	FLOW_IN=$(FLOW_DIR)/3_cts.odb FLOW_OUT=$(FLOW_DIR)/4_groute \
 		$(call layout,flow/global_route.tcl,$(FLOW_DIR)/groute.log)
 	@grep -h "^slack \|^worst slack\|^tns" $(FLOW_DIR)/groute.log
 	@overflow=$$($(call route_overflow,$(FLOW_DIR)/groute.log)); echo "groute: overflow $${overflow:-unread}"; \
-		[ "$$overflow" = 0 ] || { [ -n "$(LEVEL)" ] && grep -q "^$(LEVEL)_groute_overflow " signoff/pending \
-		&& echo "groute: overflow listed in signoff/pending as $(LEVEL)_groute_overflow"; } \
+		[ "$$overflow" = 0 ] || { grep -q "^$(OVERFLOW_KEY) " signoff/pending \
+		&& echo "groute: overflow listed in signoff/pending as $(OVERFLOW_KEY)"; } \
 		|| { echo "groute: detailed routing needs no overflow; see $(FLOW_DIR)/4_groute.congestion.rpt"; exit 1; }
 
 $(FLOW_DIR)/final.odb: $(STAMPS)/route.sum
