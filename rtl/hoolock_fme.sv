@@ -463,13 +463,14 @@ module hoolock_fme
 
   assign broadcast[0] = {beat_valid, beat_first, beat_t, patch[3], patch[2], patch[1], patch[0], cur_samples};
 
-  // Only the beat's valid bit is reset. A stage left holding a beat through a one-cycle reset would hand the lanes
-  // a beat of a wave that the compare unit never started.
+  // The beat's control bits are reset with the scheduler. A stage left holding a beat through a one-cycle reset
+  // would hand the lanes a beat of a wave that the compare unit never started, and a stale first or last beat
+  // would stand in an idle lane stage.
   for (genvar s = 0; s < TOP_STAGES; s++) begin : g_broadcast
     always_ff @(posedge clk) begin
       broadcast[s + 1] <= broadcast[s];
       if (rst[RST_SCHEDULER]) begin
-        broadcast[s + 1][BROADCAST_WIDTH-1] <= 1'b0;
+        broadcast[s + 1][BROADCAST_WIDTH-1 -: 8] <= '0;
       end
     end
   end

@@ -42,12 +42,13 @@ module hoolock_lane_quad
   logic [PATCH_WIDTH-1:0]     lane_patch [FIELDS];
   logic [31:0]                lane_cur;
 
-  // The beat's valid bit is reset, so that a one-cycle reset leaves no beat of a wave that the top's compare unit
-  // never started. The four lane resets are copies of one reset.
+  // The beat's control bits are reset, so that a one-cycle reset leaves no beat of a wave that the top's compare
+  // unit never started, and no stale first or last beat in an idle lane stage. The four lane resets are copies of
+  // one reset.
   always_ff @(posedge clk) begin
     broadcast <= {beat_valid, beat_first, beat_t, patch3, patch2, patch1, patch0, cur};
     if (rst[0]) begin
-      broadcast[BROADCAST_WIDTH-1] <= 1'b0;
+      broadcast[BROADCAST_WIDTH-1 -: 8] <= '0;
     end
   end
 

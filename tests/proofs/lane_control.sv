@@ -66,6 +66,9 @@ module lane_control
 
   always_ff @(posedge clk) begin
     {lane_valid, lane_first, lane_t} <= {beat_valid, beat_first, beat_t};
+    if (rst) begin
+      {lane_valid, lane_first, lane_t} <= '0;
+    end
   end
 
   // LANE
