@@ -76,7 +76,10 @@ run                         what it shows
 ``+test=reset_points``      resets in mid-fill, at the start of an MB (2, 9, 24 and 90 cycles
                             after its inputs are complete), in mid-MB and in mid-result, each
                             followed by traffic, then the ``fractions`` case (every backward
-                            fraction at a rounding step) and the ``sets`` case checked in full
+                            fraction at a rounding step) and the ``sets`` case checked in full;
+                            then 64 steps of the ``ties`` case, each cut by a reset of one edge
+                            at a different beat of a wave, so that the next step's results show
+                            what the reset left behind
 ==========================  ====================================================================
 
 Results never depend on ``LANES``. The model shows it by computing every
@@ -118,6 +121,11 @@ Further checks run in the root ``Makefile``:
   early fetch after reset changes no start and no sample, which must also
   fail once a wave can be prepared 4 cycles after its launch or once the
   samples are compared in every cycle,
+- ``make shift-enable`` (in CI, at each level), which reads the routed
+  database with the shift constraints and fails unless ``scan_en`` is timed
+  into the scan flip-flops, the clock gates or a block's pins, and ``make
+  shift-enable-held`` (in CI, at the quad), which must fail with
+  ``scan_en`` held by case analysis,
 - ``make handoff`` (outside CI, after a sign-off run), which compares the
   hand-off views with the layout and the sign-off figures and reads them
   back at a minimal top. Its timing read-back must fail with a view of
