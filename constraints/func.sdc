@@ -81,6 +81,9 @@ if {$test_free} {
     # times its hold as the shift mode does and repair pads the path into the synchronizer.
     set_input_delay {*}$outside -max 0 [get_ports rst_n]
     set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    # The path around the synchronizer carries rst_n only in scan shift, so it keeps that mode's bound, the shift
+    # period less the tester's 30%.
+    set_max_delay 7000 -ignore_clock_latency -from [get_ports rst_n] -through [get_pins u_reset.u_bypass/Y]
 } else {
     # The hold check is dropped because the synchronizer resolves the release.
     set_false_path -hold -from [get_ports rst_n]
