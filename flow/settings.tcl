@@ -65,6 +65,9 @@ set scan_inverter INVx2_ASAP7_75t_L
 set place_density 0.70
 set place_options {}
 set port_buffer_options {}
+# The repairs may take a port buffer out and leave a port on logic, so every level keeps its port buffers.
+set keep_port_buffers 1
+set port_buffer_master BUFx2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFH*x4* SDFL*x4*}
 
 # CLOCK TREE
