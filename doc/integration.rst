@@ -5,27 +5,28 @@ Hoolock-FME reaches the encoder top as one hard macro in ASAP7, with one
 clock (``core_clk``, 1.485 GHz, 673.4 ps) and twelve SRAMs inside. It takes
 window fill and current MB from the west, commands from the south, and
 sends results to mode decision on the east. These notes give what the top
-must provide and what it gets, for the six-channel build of release 1.0.1,
-a flat macro of 251.80 x 158.49 um. The twelve-channel build is a second
-macro of the same name (section Which build a set of views belongs to). The
-port behaviour is in the interface specification and the arithmetic in the
+must provide and what it gets, for the six-channel build, a flat macro of
+252.13 x 158.49 um. The twelve-channel build is a second macro of the same
+name (section Which build a set of views belongs to). The port behaviour
+is in the interface specification and the arithmetic in the
 specification.
 
-Unless a line says otherwise, every figure comes from run r22 (RTL of commit
-bb600ad, flow of commit c17ca96). Timing, power and drop come from the
-clean sign-off run of release 1.0.1 (commit 6ea4b90) on r22, which gave
-SIGNOFF PASS with 28 groups passed and 6 not applicable. Release 1.0's run
-(commit e6a4dbe) on the same layout gave the same figures. The project's own checks that follow it (scan shift,
-X after reset, equivalence of the routed netlist with the RTL, floorplan)
-pass too. Pins and straps were read from r22's routed DEF and the scan
-chains from the scan check on its routed netlist. The clock table comes
-from the flow's clock report (``flow/clock_report.tcl``) on r22's routed
-database with the flow's extraction, one corner at a time.
+Unless a line says otherwise, every figure comes from run r23d (commit
+8024629). Timing, power and drop come from the clean sign-off run of that
+commit on r23d, which gave SIGNOFF PASS with 28 groups passed and 6 not
+applicable. The project's own checks that follow it (scan shift, X after
+reset, equivalence of the routed netlist with the RTL, floorplan) pass
+too. Pins and straps were read from r23d's routed DEF and the scan chains
+from the scan check on its routed netlist. The clock table comes from the
+flow's clock report (``flow/clock_report.tcl``) on r23d's routed database
+with the flow's extraction, one corner at a time. Release 1.0.1 (commit
+6ea4b90, layout r22) is the last release, and these notes no longer
+describe its views.
 
 Outline and pins
 ----------------
 
-The die is 251.80 x 158.49 um (39,908 um2), and the core 249.64 x 156.33 um
+The die is 252.13 x 158.49 um (39,959 um2), and the core 249.97 x 156.33 um
 inside a 1.08 um margin. Pins sit on the die edge, on M4 on the west and
 east edges and on M5 on the south and north edges, each 0.084 x 0.024 um.
 Positions below run along the edge from the die's southwest corner (y on
@@ -34,24 +35,24 @@ the west and east edges, x on the south and north edges).
 ===============  =====  =====  ======  ======================  ====================================
 interface        pins   edge   layer   span along edge (um)    neighbour
 ===============  =====  =====  ======  ======================  ====================================
-``clk``          1      south  M5      8.892                   chip clock spine
-``rst_n``        1      south  M5      8.988                   reset source
-``win_``         132    west   M4      29.820 to 138.300       frame-store DMA
-``mb_``          68     west   M4      138.396 to 144.828      frame-store DMA
-``cmd_``         66     south  M5      212.412 to 218.652      encoder control
-``res_``         67     east   M4      26.748 to 41.340        mode decision
-``scan_in/out``  32     north  M5      8.364 to 243.420        tester
-``scan_en``      1      north  M5      145.980                 tester
+``clk``          1      south  M5      8.988                   chip clock spine
+``rst_n``        1      south  M5      8.220                   reset source
+``win_``         132    west   M4      21.852 to 142.716       frame-store DMA
+``mb_``          68     west   M4      20.028 to 98.556        frame-store DMA
+``cmd_``         66     south  M5      212.796 to 219.036      encoder control
+``res_``         67     east   M4      26.748 to 45.756        mode decision
+``scan_in/out``  32     north  M5      8.412 to 243.756        tester
+``scan_en``      1      north  M5      159.228                 tester
 ``test_mode``    1      north  M5      11.100                  tester
 ===============  =====  =====  ======  ======================  ====================================
 
 - The clock and the reset enter at the southwest corner, 9 um from the west
   edge, so the spine should end there.
 - Bits are not in index order along an edge. The window-fill pins come in
-  clusters from 29.8 um to 138.3 um, and the 68 current-MB pins follow
-  directly above them, up to 144.8 um. The LEF abstract gives every pin's
+  clusters from 21.9 um to 142.7 um, and the 68 current-MB pins lie among
+  them, from 20.0 um to 98.6 um. The LEF abstract gives every pin's
   position.
-- The result pins take only 15 um of the east edge, just above the
+- The result pins take only 19 um of the east edge, just above the
   result-queue SRAM in the southeast corner, so mode decision should sit
   against the lower east edge.
 - Signals use M2 to M7 inside the macro, and M8 and M9 carry the supply
@@ -66,15 +67,15 @@ One tree serves ``core_clk`` in both modes. A trunk runs from the southwest
 pin toward the centre of the lane array. Each SRAM's clock passes a clock
 gate in its wrapper, and the tree drives the twelve SRAM clock pins as
 sinks along with the registers. The limits are an insertion delay of 380 ps
-and a skew of 60 ps at every corner, over all 29,785 sinks (29,773
+and a skew of 60 ps at every corner, over all 29,797 sinks (29,785
 registers and the 12 SRAM clock pins).
 
 Each sink's arrival below is the midpoint of its early and late arrival,
 with the derates of the functional constraints and ``clk`` driven by a
 ``BUFx4_ASAP7_75t_L``. Insertion is the latest sink and skew the spread
-between the earliest and the latest. The northeast columns cover the 367
+between the earliest and the latest. The northeast columns cover the 340
 registers within 20 um of the northeast die corner in x and in y, the far
-end from the clock pin. They come from a timing session on r22's routed
+end from the clock pin. They come from a timing session on r23d's routed
 database with the functional constraints and the flow's extraction, one
 corner a session.
 
@@ -82,23 +83,23 @@ corner a session.
 corner   insertion  mean   skew   registers        SRAM clock pins  northeast  northeast
                                                                     mean       latest
 =======  =========  =====  =====  ===============  ===============  =========  =========
-SS       273.7      263.1  24.0   249.7 to 273.7   252.9 to 264.7   260.9      267.9
-TT       213.9      204.5  20.5   193.5 to 213.9   195.8 to 206.9   203.6      209.2
-FF       182.5      172.7  19.7   162.8 to 182.5   164.4 to 175.0   172.5      178.3
+SS       279.6      269.2  25.8   253.8 to 279.6   257.2 to 272.9   269.6      277.0
+TT       217.1      208.9  21.6   195.5 to 217.1   199.7 to 212.5   209.2      215.0
+FF       185.0      176.3  21.3   163.7 to 185.0   167.9 to 179.8   176.5      183.0
 =======  =========  =====  =====  ===============  ===============  =========  =========
 
 All figures are in ps, on extracted wires. The latest sink at every corner
 is a register, and the SRAM clock pins fall inside the registers' range, so
-the insertion is 273.7 ps and the skew 24.0 ps at SS, both inside the
+the insertion is 279.6 ps and the skew 25.8 ps at SS, both inside the
 limits. The far corner is not late, since its registers arrive 0.2 to
-2.2 ps before the mean. Between the earliest early and the latest late
-arrival the report gives 64.2 / 51.4 / 45.7 ps at SS / TT / FF.
+0.4 ps after the mean. Between the earliest early and the latest late
+arrival the report gives 66.9 / 50.7 / 45.0 ps at SS / TT / FF.
 
-The sign-off run's own timing of r22 puts the mean register arrival at
-271.0, 211.1 and 178.5 ps (SS, TT, FF), 7.9, 6.6 and 5.8 ps later than the
+The sign-off run's own timing of r23d puts the mean register arrival at
+273.6, 212.8 and 179.7 ps (SS, TT, FF), 4.4, 3.9 and 3.4 ps later than the
 table's mean. Its extraction includes coupling capacitance, and the flow's
 extraction for the clock report does not. Its port registers lie within
-8.0 ps of that mean at every corner. The port budgets count from this mean,
+13.9 ps of that mean at every corner. The port budgets count from this mean,
 so mode decision's registers should see the same arrival from the spine as
 the macro's mean register, and any difference comes out of the result
 budget.
@@ -115,42 +116,43 @@ keep its own launch from changing earlier than that. Setup is taken with
 20 ps of uncertainty and hold with 8 ps.
 
 The slack is the worst the block leaves inside at its ports in the sign-off
-run on r22, over the functional mode, setup at SS and hold at FF. It was
+run on r23d, over the functional mode, setup at SS and hold at FF. It was
 read from the run's per-endpoint slacks, over the endpoints whose worst
 path starts or ends at a port of the interface.
 
 ================  ==============  ==============  ==============  ==============  ==============
 interface         outside (ps)    setup in        setup out       hold in         hold out
 ================  ==============  ==============  ==============  ==============  ==============
-``win_``          370             +29.8           +101.5          +8.1            +66.5
-``mb_``           300             +89.3           +180.4          +10.6           +61.8
-``cmd_``          270             +84.6           +203.9          +25.2           +59.3
-``res_``          240             +109.0          +241.7          +35.9           +49.0
-``scan_in/out``   202             +227.7          +254.6          +15.2           +42.2
+``win_``          370             +17.6           +125.5          +13.9           +58.6
+``mb_``           300             +64.8           +149.2          +20.1           +79.8
+``cmd_``          270             +94.3           +243.9          +26.2           +46.8
+``res_``          240             +47.0           +259.4          +32.1           +45.6
+``scan_in/out``   202             +205.2          +276.8          +25.5           +32.7
 ================  ==============  ==============  ==============  ==============  ==============
 
 - The worst input paths of the whole block are window-fill ones
-  (``win_tdata[115]`` into the window skid, +29.8 ps of setup at SS, and
-  ``win_tdata[69]`` into the skid, +8.1 ps of hold at FF). Every input
+  (``win_tdata[6]`` into the window skid, +17.6 ps of setup at SS, and
+  ``win_tdata[29]`` into the skid, +13.9 ps of hold at FF). Every input
   meets a flip-flop at its pin and every output leaves one, so the top can
   count on the whole budget for its own logic and wire.
 - ``rst_n`` is asynchronous. Inside the macro it reaches the synchronizer
-  within one period (+511.2 ps at SS), and its hold is not checked in
+  within one period (+461.7 ps at SS), and its hold is not checked in
   functional operation.
 - ``scan_en`` and ``test_mode`` must be held low in functional operation.
   Their trees are built for a whole period.
-- In scan shift every port, the scan ports and ``rst_n`` included, has 30%
-  of the 10 ns period outside the macro (3.0 ns) in and out. On r22 the
-  worst shift setup at a port is +6.66 ns (``rst_n`` at SS) and the worst
-  hold +7.1 ps (``win_tdata[69]`` at FF). The scan ports alone have
-  +6.75 ns in and +6.78 ns out in setup at SS, and +14.2 and +42.2 ps in
-  hold at FF.
+- In scan shift every port, the scan ports, ``scan_en`` and ``rst_n``
+  included, has 30% of the 10 ns period outside the macro (3.0 ns) in and
+  out. ``scan_en`` is timed there as data into every scan flip-flop and
+  clock gate. On r23d the worst shift setup at a port is +6.47 ns
+  (``scan_en`` into a clock gate's test enable at SS) and the worst hold
+  +12.5 ps (``win_tdata[29]`` at FF). The scan ports alone have +6.73 ns in
+  and +6.81 ns out in setup at SS, and +24.1 and +33.1 ps in hold at FF.
 
 Power
 -----
 
 The supply pins are the straps of the M8 and M9 mesh, every strap 1.6 um
-wide. The M8 straps run the full core width (x = 1.08 to 250.72 um) on a
+wide. The M8 straps run the full core width (x = 1.08 to 251.05 um) on a
 pitch of 21.6 um for each net, VDD and VSS alternating 10.8 um apart. The
 M9 straps run the full core height (y = 1.07 to 157.42 um for VDD and to
 158.08 um for VSS) in VDD and VSS pairs 3.2 um apart. A pair runs along the
@@ -161,8 +163,8 @@ pairs therefore lie 11.6 to 24.3 um apart.
 =====  =====  ==========  ======  ====================================
 net    layer  direction   straps  strap centres (um)
 =====  =====  ==========  ======  ====================================
-VDD    M9     vertical    13      x = 7.84 to 240.76
-VSS    M9     vertical    13      x = 11.04 to 243.96
+VDD    M9     vertical    13      x = 7.84 to 241.09
+VSS    M9     vertical    13      x = 11.04 to 244.29
 VDD    M8     horizontal  7       y = 16.88 to 146.48
 VSS    M8     horizontal  8       y = 6.08 to 157.28
 =====  =====  ==========  ======  ====================================
@@ -173,27 +175,26 @@ gives the following, as the sign-off run's power figures report it.
 ===============  ==========
 group            power (mW)
 ===============  ==========
-clock            11.9
+clock            12.0
 sequential       23.2
-combinational    11.8
+combinational    11.9
 macros           34.6
-total            81.4
+total            81.7
 ===============  ==========
 
-Leakage is 2.0 mW of the total. The SRAMs have placeholder views with
+Leakage is 1.9 mW of the total. The SRAMs have placeholder views with
 typical data only, so the macro figure is an estimate. The power run's
 instance table gives the twelve SRAMs 14.6 mW from their views, and the
 macro group is 20.0 mW above that, which equals the specification's
 estimates (2 mW for each 256 x 64 and 1 mW for each smaller memory). The
 activity comes from a run without cell delays, so glitch power is left out.
 
-The static drop is limited to 3% on each rail at the 0.7 V supply. On r22 it
-is 1.55% on VDD (10.9 mV, at a clock leaf buffer at x = 98.2, y = 37.0 um,
-in the widest gap between M9 pairs) and 1.31% on VSS (9.2 mV, at a window
-bank's capture flip-flop at x = 33.3, y = 85.3 um). The analysis holds the
+The static drop is limited to 3% on each rail at the 0.7 V supply. On r23d
+it is 1.37% on VDD (9.6 mV, at a clock leaf buffer at x = 71.4, y = 30.0 um)
+and 1.55% on VSS (10.9 mV, at a clock buffer at x = 33.7, y = 31.9 um). The analysis holds the
 13 M9 straps of each net at ideal supplies, so the drop of the chip grid
 down to those straps adds to the block's. Of the 3% the block leaves the top
-1.45% on VDD (10.1 mV) and 1.69% on VSS (11.8 mV).
+1.63% on VDD (11.4 mV) and 1.45% on VSS (10.1 mV).
 
 Reset, scan and test
 --------------------
@@ -230,7 +231,7 @@ reference field again, since an MB waits for its weights.
 
 The test is full scan with 16 chains, stitched by location from west to
 east, each chain from ``scan_in[i]`` to ``scan_out[i]`` on the north edge.
-Chains hold 1,860 or 1,861 flip-flops, 29,773 in all, which is every
+Chains hold 1,861 or 1,862 flip-flops, 29,785 in all, which is every
 register. A chain
 with parity 1 passes an odd number of inversions, so its ``scan_out`` gives
 the complement of the bits shifted in.
@@ -238,27 +239,27 @@ the complement of the bits shifted in.
 =====  ==========  ======  ==================  ===================
 chain  flip-flops  parity  ``scan_in`` x (um)  ``scan_out`` x (um)
 =====  ==========  ======  ==================  ===================
-0      1,861       1       8.364               9.372
-1      1,861       1       23.964              24.972
-2      1,860       0       39.564              40.572
-3      1,861       1       55.212              56.172
-4      1,861       1       70.812              71.772
-5      1,861       1       86.412              87.372
-6      1,861       1       102.012             103.020
-7      1,861       1       117.612             118.620
-8      1,860       0       133.212             134.220
-9      1,861       1       148.812             149.820
-10     1,861       1       164.412             165.420
-11     1,861       1       180.012             181.020
-12     1,861       1       195.612             196.620
-13     1,860       0       211.212             212.220
-14     1,861       1       226.812             227.820
-15     1,861       1       242.412             243.420
+0      1,862       0       8.412               9.372
+1      1,861       1       24.012              25.020
+2      1,862       0       39.660              40.620
+3      1,861       1       55.260              56.268
+4      1,862       0       70.860              71.868
+5      1,861       1       86.508              87.516
+6      1,862       0       102.108             103.116
+7      1,862       0       117.756             118.764
+8      1,861       1       133.356             134.364
+9      1,862       0       149.004             150.012
+10     1,861       1       164.604             165.612
+11     1,862       0       180.252             181.260
+12     1,861       1       195.852             196.860
+13     1,862       0       211.500             212.508
+14     1,861       1       227.100             228.108
+15     1,862       0       242.748             243.756
 =====  ==========  ======  ==================  ===================
 
-The chains were traced from r22's routed netlist by the project's chain
+The chains were traced from r23d's routed netlist by the project's chain
 tracer, and the scan check after the sign-off run shifted every chain in
-the simulator and passed. The shift runs at 100 MHz, so one load of 1,861
+the simulator and passed. The shift runs at 100 MHz, so one load of 1,862
 cycles takes 18.6 us.
 
 - ``scan_en`` high shifts the chains and also holds every clock gate open,
@@ -291,18 +292,23 @@ one MB, a field's first and last statistics beats are at least 64 cycles
 apart, and channels 12 to 15 are not used.
 
 With 4 lanes an MB takes 14 waves of 64 cycles, 896 cycles, as the
-testbench's ``workload`` run measured in the sign-off run on r22. At
+testbench's ``workload`` run measured in the sign-off run on r23d. At
 1.485 GHz that is 1.66 million MBs a second. A 1080i60 channel needs
 244,800, so the macro carries six channels. Twelve channels need 8 lanes,
 which the twelve-channel build has (448 cycles an MB in its ``workload`` run).
 
-Since commit 36f759c path B follows the standard's process at the four
-diagonal quarter positions too, so the engine's predictions follow the
-standard's luma interpolation (GB/T 20090.16, AVS+, clause on luma sample
-interpolation) at every position a candidate reaches. Mode decision can
-reuse the winners' vectors directly, and we know of no deviation. r22's RTL
-contains the change, and the testbench's fractions case (a step of
-``reset_points``) passes in the sign-off run on r22.
+The engine's predictions follow the standard's luma interpolation
+(GB/T 20090.16, AVS+, clause on luma sample interpolation) at every
+position a candidate reaches, and its symmetric backward vectors follow the
+standard's derivation of the symmetric mode, including the arithmetic
+shift that rounds a negative half-sample tie toward zero. Mode decision can
+reuse the winners' vectors directly, and we know of no deviation. The
+testbench's ``symmetric``, ``two_b`` and ``fractions`` cases pass in the
+sign-off run on r23d. Release 1.0.1 (layout r22) rounds those ties away
+from the standard, one quarter sample larger for an odd negative forward
+component at a forward distance of 2 and an odd backward distance, and a
+reset of one clock edge leaves its engine a wave out of step; its views
+should be replaced by these.
 
 Hand-off views
 --------------
@@ -323,7 +329,7 @@ are written back by the timer on the slow corner's SPEF, with every port
 delay resolved to its reference register, so they source no helper file.
 
 Figures in this section come from ``make handoff`` on the clean build of
-commit 6ea4b90, whose layout is r22.
+commit 8024629, whose layout is r23d.
 
 Clock insertion of the timing view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,16 +353,17 @@ with the driver is compared with the sign-off run's mean, within 0.5 ps.
 corner  slew    view late    layout       view early   layout       mean with    sign-off
         (ps)    latest       latest late  earliest     earliest     driver       mean
 ======  ======  ===========  ===========  ===========  ===========  ===========  ========
-SS      47.8    290.84       291.03       223.13       223.26       270.84       270.95
-TT      32.5    228.95       228.97       175.05       175.10       211.09       211.13
-FF      24.1    195.18       195.19       148.96       149.01       178.50       178.49
+SS      44.9    289.69       289.81       224.34       224.41       273.55       273.63
+TT      30.6    227.23       227.31       177.15       177.27       212.75       212.84
+FF      22.7    195.09       195.17       150.30       150.37       179.68       179.71
 ======  ======  ===========  ===========  ===========  ===========  ===========  ========
 
-All figures are in ps. The driver adds 15.6, 10.0 and 6.6 ps to the mean
-register arrival at SS, TT and FF, so a top that drives ``clk`` with a
+All figures are in ps, and the slew is that of the late edge (the early
+edge's is 0.9 to 1.4 ps lower). The driver adds 14.8, 9.5 and 6.2 ps to the
+mean register arrival at SS, TT and FF, so a top that drives ``clk`` with a
 ``BUFx4_ASAP7_75t_L`` sees the block's registers where the sign-off run
-puts them. The underated tables at that slew give a latest sink of 277.0,
-218.0 and 185.9 ps at SS, TT and FF.
+puts them. The underated tables at that slew give a latest sink of 275.9,
+216.4 and 185.8 ps at SS, TT and FF.
 
 The views of release 1.0 were 10.8 ps early against the latest late sink
 at SS (8.3 at TT, 5.7 at FF), because they were timed on the flow's own
@@ -371,7 +378,7 @@ For each corner a minimal top (``hoolock_fme_top``, one instance of the
 block and its ports wired straight through) is timed with the block as a
 cell of that corner's view. The top takes the functional hand-off SDC as
 it stands, except that each port delay, which the SDC references to the
-register ``u_win_loader.high_data[3][42]``, is referenced to a virtual
+register ``u_stats.g_channel[5].sum_q[19]``, is referenced to a virtual
 clock whose source latency is that register's early and late arrival in
 the flat timing of the corner. The SRAM derates are left out, since the
 SRAMs lie inside the view. The flat timing is the routed block on the same
@@ -386,31 +393,31 @@ therefore compared with the flat slack less that credit. The bound is 4 ps.
 ========  =========  ===========  ===========  ===========  ===========  ======
 group     direction  setup top    setup flat   hold top     hold flat    credit
 ========  =========  ===========  ===========  ===========  ===========  ======
-``win_``  in              +32.01       +30.31       +41.48       +43.76    0.00
-``win_``  out             +61.04       +88.68      +105.17      +128.19   24.86
-``mb_``   in              +92.14       +90.17       +51.95       +54.24    0.00
-``mb_``   out            +140.01      +167.57       +97.39      +120.18   24.86
-``cmd_``  in              +84.26       +85.48       +53.72       +55.75    0.00
-``cmd_``  out            +163.48      +179.05      +101.85      +112.66   12.89
-``res_``  in             +111.59      +109.59       +70.08       +72.47    0.00
-``res_``  out            +201.20      +216.79       +80.83       +91.64   12.89
+``win_``  in              +17.17       +15.60       +52.50       +54.69    0.00
+``win_``  out             +83.13      +111.50       +83.32      +107.42   25.91
+``mb_``   in              +63.98       +63.21       +58.42       +59.07    0.00
+``mb_``   out            +107.00      +131.55      +131.79      +152.46   22.28
+``cmd_``  in              +94.11       +92.40       +68.31       +70.52    0.00
+``cmd_``  out            +201.65      +216.05       +66.32       +76.63   11.99
+``res_``  in              +47.20       +45.45       +90.08       +92.26    0.00
+``res_``  out            +217.08      +231.48       +61.81       +72.14   11.99
 ========  =========  ===========  ===========  ===========  ===========  ======
 
 The table gives the SS figures in ps. The read-back passes at all three
-corners, and the largest difference after the credit is 2.96 ps.
-The top sees the outputs up to 24.9 ps (SS) more pessimistically than the
+corners, and the largest difference after the credit is 2.61 ps.
+The top sees the outputs up to 25.9 ps (SS) more pessimistically than the
 sign-off timing, which is the credit. ``make handoff`` also times the SS
 top with the FF view, and that comparison must fail (16 of 16 checks are
-off by 30 to 183 ps).
+off by 13 to 190 ps).
 
 Abstract read back at a top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second minimal top (303.64 x 210.33 um) places the LEF abstract with a
+A second minimal top (303.97 x 210.33 um) places the LEF abstract with a
 25.92 um margin, which is a whole number of every track pitch, the row
 height and the site width, so that the block's pins stay on the top's
-tracks. It wires the pin nearest the middle of each edge (``win_tdata[10]``
-west, ``res_last`` east, ``cmd_data[17]`` south, ``scan_out[7]`` north)
+tracks. It wires the pin nearest the middle of each edge (``win_tdata[46]``
+west, ``res_last`` east, ``cmd_data[29]`` south, ``scan_in[8]`` north)
 through a buffer to a port, and routes them on M2 to M7. Its supply grid
 runs straps on the Pad layer over the die, which drop vias onto the
 block's M9 straps, because the block's M8 and M9 straps lie inside its
@@ -435,10 +442,10 @@ the pins, and checks the Liberty pins and arcs against the netlist at each
 corner. The sign-off report must name the same DEF, by its checksum.
 
 The functional SDC references every port delay to the register clock pin
-``u_win_loader.high_data[3][42]$_DFFE_PP_/CLK`` and the shift SDC to
-``u_cur_loader.wr_data[46]$_DFFE_PP_/CLK``. The functional reference
-arrives at 270.84 ps at SS (midway between early and late), the same as
-the mean register arrival. The SDCs of release 1.0 had chosen their
+``u_stats.g_channel[5].sum_q[19]$_DFF_P_/CLK`` and the shift SDC to
+``g_lane[2].u_lane.u_path_a.taps_1[97]$_DFF_P_/CLK``. The functional
+reference arrives at 273.55 ps at SS (midway between early and late), the
+same as the mean register arrival. The SDCs of release 1.0 had chosen their
 reference before the wires were read, 3.6 ps before the mean at SS.
 
 Which build a set of views belongs to
@@ -458,7 +465,7 @@ netlist.
 view                six-channel build                       twelve-channel build
 ==================  ======================================  ==========================================
 folder              the flat build's (``build/flow``)        the level's (``build/hoolock_fme12``)
-LEF and DEF size    251.80 x 158.49 um                      larger, set by the level's floorplan
+LEF and DEF size    252.13 x 158.49 um                      larger, set by the level's floorplan
 netlist             one module, with the lanes' cells       instances ``u_quad_0`` and ``u_quad_1`` of
                     under ``g_lane[0].u_lane`` to           ``hoolock_lane_quad``, and that module
                     ``g_lane[3].u_lane``
