@@ -160,9 +160,10 @@ Known weaknesses
 ----------------
 
 The mutation check (30 mutants over all modules and 20 in control logic)
-caught 45 of 50 in the sign-off run on r22 (27 of 30 and 18 of 20, one
-more set aside by the sign-off command). All five survivors are equivalent
-mutants, which no input sequence can show at the ports:
+caught 45 of 50 in the sign-off run on r23d, as on r22 (27 of 30 and 18 of
+20, one more set aside by the sign-off command), with the same five
+survivors. All five are equivalent mutants, which no input sequence can
+show at the ports:
 
 - A bit of an intermediate sum in path B's horizontal filter stuck at 1
   (bit 3 of the rounding constant plus three of the five tap terms, output
@@ -282,14 +283,36 @@ three survivors, all equivalent at the engine's ports:
   of the real lane in every cycle while ``kill`` stopped between 257 and
   2,428 beat-stages in each run.
 
-A test that kills either control survivor cannot be written without
-changing the locked testbench, whose runs are a fixed list of names. The
-sign-off run on q06 draws the same three survivors from all modules, and
-three more from the control logic, which were not examined: the lane's
-``kill`` held low in ``advance_a`` of lane 3 (which looks like the same case
-as the tag compare, for path A), and the lane reset stuck low as
-the condition of the stage flags' reset in lanes 2 and 3. The check passes
-at its own bar on both runs.
+A test that kills either control survivor cannot be written without changing
+the locked testbench, whose runs are a fixed list of names. The sign-off
+runs on q06 and q07 draw the same three survivors from all modules, and
+three more from the control logic. They are equivalent at the engine's ports
+by the arguments below, which are not proved. Copies of the RTL with each of
+them in the named lane of both quads passed all twelve runs of the
+testbench, while a copy with every stage flag of lane 0 left unreset fails
+``reset_points``.
+
+- The lane reset stuck low as the condition of the first flags' reset in
+  lane 3. A first flag carried through a reset stands only in a stage whose
+  beat and live flags the same reset cleared, and every reader of a first
+  flag also needs the beat or a live flag (path A's and path B's starts,
+  the bests' load, and the accumulator's start and tag). In a copy of the
+  RTL with the mutant, ``make proof-lane`` fails on ``stray_flag``, a rule
+  of its harness that the mutant breaks without a difference at the lane's
+  ports.
+- ``kill`` held low in ``advance_a`` of lane 3, the case of the tag compare
+  above for path A alone. Stopped beats are never first beats and reach the
+  accumulator while the live flag is low, so path A's extra loads change
+  only data of beats whose results are dropped. In a copy of the RTL with
+  the mutant, ``make proof-lane`` still proves its rules.
+- The lane reset stuck low as the condition of path A's live flags' reset
+  in lane 2. Live flags left by a reset of one edge stand only in stages
+  with no beat and no first flag, and leave the stages before a real beat
+  arrives, so they only load data registers that the next beat overwrites.
+  In a copy of the RTL with the mutant, ``make proof-lane`` still proves its
+  rules.
+
+The check passes at its own bar on every run.
 
 The top's mutation check (runs t03o, t04c and t04f of the twelve-channel
 build) left four survivors, all equivalent at the engine's ports with the
