@@ -106,8 +106,9 @@ First review
      - Shift paths behind the clock gates got no hold repair, because the
        timer passes no edge through a gate whose test enable is held at 1.
      - moderate
-     - The flow's constraints leave ``scan_en`` free, and only the
-       sign-off modes set it by case analysis.
+     - The flow's constraints leave ``scan_en`` free. The functional
+       sign-off mode holds it low by case analysis, and the shift mode
+       times it as data.
      - sign-off hold in mode ``shift`` at the fast corner
    * - R10
      - Gating an abandoned lane to the end of its wave cut the next

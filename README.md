@@ -7,32 +7,46 @@ quarter-sample candidates (forward, backward and symmetric, with the
 standard's interpolation filters, weighted prediction and field-distance
 scaling) in parallel candidate lanes, and returns the best vector of every
 partition and mode to mode decision. It is an ASAP7 macro at 1.485 GHz with
-twelve single-port SRAMs, in two builds from one RTL: the released six-channel
-block, flat with 4 lanes, and the twelve-channel build `hoolock_fme12`, with 8
+twelve single-port SRAMs, in two builds from one RTL: the six-channel block,
+flat with 4 lanes, and the twelve-channel build `hoolock_fme12`, with 8
 lanes in two hardened four-lane blocks (`hoolock_lane_quad`).
 
 ![layout](doc/layout.png)
 
-**Six-channel block: signed off, release 1.0.1.** `make signoff` from a clean
-checkout of commit 6ea4b90 gives SIGNOFF PASS (28 groups passed, 6 not applicable), and the project's own
-checks pass on the same layout. `signoff run signoff/hoolock_fme.toml
---release` on that build also gives SIGNOFF PASS (29 groups passed, 5 not applicable), and `make handoff`
-on it passes with both read-backs. `runs/signoff.csv` holds the recorded
-figures of the clean run, and `runs/handoff-r22.rst` the hand-off
-record. The layout is r22, the same as release 1.0.
+**Six-channel block: layout r23d, SIGNOFF PASS from a clean checkout of commit
+8024629, not released.** Release 1.0.1 (commit 6ea4b90, layout r22) carries
+two RTL faults and an untimed scan enable, which the RTL and constraints of
+the checkout mend: the symmetric backward vector rounded negative
+half-sample ties away from the standard's derivation, a reset of one clock
+edge left a beat in the broadcast stage so that every later MB was wrong,
+and no mode timed `scan_en`. The block is laid out again with the repairs
+as r23d. `make signoff` from a clean checkout of 8024629 gives
+SIGNOFF PASS (28 groups passed, 6 not applicable), and the project's own
+checks pass on the same layout. `make handoff` on that build passes with
+both read-backs. The commits after 8024629 change documents and records
+only. `runs/r23-q07-t05-repairs.rst`
+holds the runs and the causes, and `runs/signoff.csv` the recorded figures.
 
 ## Twelve-channel build
 
-**Status: not signed off, because of the die-area goal alone.** The quad
-`hoolock_lane_quad` gives SIGNOFF PASS on its layout q06. The top gives
-SIGNOFF OPEN on its layout t04f: 28 checks pass, setup and hold among them,
-and the one item open is the die-area goal (60,172 um2 against at most
-53,400 um2), listed after three floorplans at the 62% rule missed. The
-project's checks across the levels all pass on both sign-off SPEFs. Both
-layouts are those that commit 462f42f builds, with `make ci` and with `make
-signoff-fme12` alike. Figures name their runs: q06 and its whole sign-off
-run, t04f and its whole sign-off run (`runs/signoff-fme12-t04f.rst`), and the
-checks across the levels on both sign-off SPEFs.
+**Status: not signed off.** Both levels are laid out again with the
+repairs of the six-channel block: the quad as q07 and the top as t05. The
+quad gives SIGNOFF PASS on q07. The top gives SIGNOFF FAIL on t05 with 27
+checks passed, setup and hold among them: DRC fails on 4 markers of M4
+spacing at two spots on the quads' pin edges, where a top wire ends 36 and
+30 nm from the quad's own M4 (the first inside the abstract's cut-out
+round a quad pin), and the die-area goal stays open (60,424 um2 against at
+most 53,400 um2, listed after three floorplans at the 62% rule missed).
+Both are listed in `signoff/pending`. The project's checks across the
+levels all pass on both sign-off SPEFs. Both layouts are those that commit
+8024629 builds, with `make ci` and with `make signoff-fme12` alike. The
+steps of `make signoff-fme12` ran on a clean checkout of that commit, the
+quad's sign-off run beside the six-channel block's and the project's own
+checks beside the top's; the target itself stops at the top's floorplan
+check, which fails on utilization (0.539 against 0.62) since the outline is
+grown, and the checks after it ran by hand. Figures name their runs: q07
+and t05 with their whole sign-off runs (`runs/r23-q07-t05-repairs.rst`),
+and the checks across the levels on both sign-off SPEFs.
 
 The twelve-channel build carries all twelve 1080i60 channels of the encoder
 at 8 lanes. At 8 lanes the engine is 161,696 cells, past what one sign-off
@@ -50,46 +64,45 @@ The top, from its routed DEF (the quads drawn as blocks), and the quad:
 
 ![quad](doc/layout_quad.png)
 
-| target | specification | quad (q06) | top and across levels (t04f) | source |
+| target | specification | quad (q07) | top and across levels (t05) | source |
 |---|---|---|---|---|
 | cycles per MB | at most 480 at 8 lanes or more | 448 at 8 lanes | 448 at 8 lanes | bench run `workload`, both levels |
-| clock | 1.485 GHz at SS 0.63 V 100 C | setup +11.7 ps, hold +13.7 ps over both modes and three corners | top alone: setup +14.2 ps, hold +8.8 ps over both modes and three corners; flat over both levels: setup +8.48 ps (SS), hold +8.75 ps (FF) | sign-off runs; `make flat-timing` |
-| clock insertion, all sinks of both levels | at most 380 ps | 172.3 ps (quad alone, flow, SS) | 317.35 / 251.00 / 215.81 ps at SS / TT / FF over 39,464 sinks | `make flat-clock` on both sign-off SPEFs |
-| clock skew, same sinks | at most 60 ps | 15.4 ps (flow, SS) | 48.00 / 41.69 / 39.11 ps | as above |
-| SLVT share over both levels | at most 25% | 22.5% | 18.3% (top 12.2%) | `make vt-share-levels` |
-| outline | 1.6:1 at 62% over both levels' cells, die at most 53,400 um2 | 147.15 x 78.84 um, 72% of its rows | core 307.37 x 192.24 um (1.60:1), die 60,172 um2, 54.1% by the rule: missed | floorplan logs, `make check` |
-| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.16% VDD, 1.15% VSS | top 1.14% VDD, 0.91% VSS at its worst pins; added at each quad's pins 1.98% / 1.56% VDD and 1.67% / 1.99% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
-| power | none set | 25.40 mW at TT | 123.4 mW at TT, both quads included | sign-off runs, workload activity |
-| routing | signals on M1 to M7 | no overflow, no router marker | 2,402 gcell edges over at global route, no router marker | flow logs |
-| cells | quad about 53,000, top about 60,000 | 52,653 synthesized | 56,376 synthesized | synthesis, sign-off run |
+| clock | 1.485 GHz at SS 0.63 V 100 C | setup +25.9 ps, hold +13.3 ps over both modes and three corners | top alone: setup +16.1 ps, hold +5.7 ps over both modes and three corners; flat over both levels: setup +16.62 ps (SS), hold +5.65 ps (FF) | sign-off runs; `make flat-timing` |
+| clock insertion, all sinks of both levels | at most 380 ps | 167.6 ps (quad alone, flow, SS) | 336.04 / 262.90 / 224.60 ps at SS / TT / FF over 39,476 sinks | `make flat-clock` on both sign-off SPEFs |
+| clock skew, same sinks | at most 60 ps | 15.4 ps (flow, SS) | 45.59 / 37.14 / 34.30 ps | as above |
+| SLVT share over both levels | at most 25% | 22.5% | 19.1% (top 14.2%) | `make vt-share-levels` |
+| outline | 1.6:1 at 62% over both levels' cells, die at most 53,400 um2 | 148.77 x 78.84 um, 72% of its rows | core 307.80 x 192.78 um (1.60:1), die 60,424 um2, 54.2% by the rule: missed | floorplan logs, `make check` |
+| static drop, both levels added | 3% per rail (quad 1.2%, top 1.8%) | 1.15% VDD, 1.12% VSS | top 0.98% VDD, 0.88% VSS at its worst pins; added at each quad's pins 1.98% / 1.55% VDD and 1.58% / 1.96% VSS (u_quad_0 / u_quad_1) | sign-off runs; `make ir-levels` |
+| power | none set | 25.6 mW at TT | 124.4 mW at TT, both quads included | sign-off runs, workload activity |
+| routing | signals on M1 to M7 | 2 gcell edges over at global route, no router marker | 4,806 gcell edges over at global route, no router marker; 4 DRC markers of M4 spacing at the quads' pin edges | flow logs, sign-off run |
+| cells | quad about 53,000, top about 60,000 | 52,970 synthesized | 56,223 synthesized | synthesis |
 
-The quad's whole sign-off run on q06 (31 minutes at `-j 4`):
+The quad's whole sign-off run on q07 (29 minutes at `-j 4`):
 
 ```
-PASS  equiv        5 of 5 items passed, 113 s
-PASS  lvs          7 of 7 items passed, 165 s
-PASS  slack        30 of 30 items passed, 488 s
-PASS  routing      6 of 6 items passed, 748 s
-PASS  ir           2 of 2 items passed, 1014 s
-PASS  drc          3 of 3 items passed, 1624 s
-PASS  mutants      2 of 2 items passed, 1765 s
+PASS  equiv        5 of 5 items passed, 158 s
+PASS  slack        30 of 30 items passed, 447 s
+PASS  routing      6 of 6 items passed, 617 s
+PASS  ir           2 of 2 items passed, 1389 s
+PASS  drc          3 of 3 items passed, 1603 s
+PASS  mutants      2 of 2 items passed, 1752 s
 SIGNOFF PASS hoolock_lane_quad: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 ```
 
-The top's whole sign-off run on t04f (49 minutes at `-j 4`):
+The top's whole sign-off run on t05 (49 minutes at `-j 4`):
 
 ```
-PASS  lvs          7 of 7 items passed, 768 s
-PASS  electrical   13 of 13 items passed, 812 s
-PASS  slack        36 of 36 items passed, 819 s
-PASS  routing      6 of 6 items passed, 1410 s
-PASS  ir           2 of 2 items passed, 1499 s
-PASS  clocks       10 of 10 items passed, 1747 s
-PASS  drc          3 of 3 items passed, 2825 s
-PASS  mutants      2 of 2 items passed, 2928 s
+PASS  electrical   13 of 13 items passed, 516 s
+PASS  slack        36 of 36 items passed, 520 s
+PASS  routing      6 of 6 items passed, 1362 s
+PASS  clocks       10 of 10 items passed, 1436 s
+PASS  ir           2 of 2 items passed, 1447 s
+FAIL  drc          3 of 4 items passed, 2803 s
+        fail rule/M4.S.2: 4 of 'Min. horizontal spacing between M4 : 40nm' at (128.50, 152.41) in hoolock_fme, (128.53, 152.41) in hoolock_fme, (277.26, 24.25) in hoolock_fme and 1 more; stock blocks have none
+PASS  mutants      2 of 2 items passed, 2955 s
 OPEN  goals        2 of 3 items passed, 0 s
-        fail die_area_um2: 60172 (at most 53400)
-SIGNOFF OPEN hoolock_fme12 (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+        fail die_area_um2: 60424 (at most 53400)
+SIGNOFF FAIL hoolock_fme12 (not signed off): 27 passed; failed: drc; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
 ```
 
 ### The closure pass
@@ -150,37 +163,45 @@ the top's flow:
   (in CI), and the fourth is argued (Hoolock-FME verification notes, Known
   weaknesses).
 
-Across the levels, on both sign-off SPEFs (`runs/signoff-fme12-t04f.rst`):
-`make flat-timing` passes with no row listed (setup +8.48 ps at SS, hold
-+8.75 ps at FF), `make flat-clock` passes (skew 48.00 ps at SS), and `make
-vt-share-levels` and `make ir-levels` pass. The CI checks of both levels pass
-on the same layouts: early runs, slack gates, the quad's floorplan check, the
-scan shift through all 16 chains, the four-state reset check and each
-level's equivalence. The top's floorplan check fails only on utilization
-(0.538 against 0.62), since the outline is grown.
+The repairs of the six-channel block's faults (the symmetric derivation,
+the broadcast stage's reset and the timed `scan_en`) changed the RTL and
+constraints of both levels, so the quad and the top were laid out again
+as q07 and t05 (`runs/r23-q07-t05-repairs.rst`). Across the levels, on both
+sign-off SPEFs of those runs: `make flat-timing` passes with no row listed
+(setup +16.62 ps at SS, hold +5.65 ps at FF), `make flat-clock` passes
+(skew 45.59 ps at SS, the quads' registers 7.6 ps after the top's), and
+`make vt-share-levels` and `make ir-levels` pass. The CI checks of both
+levels pass on the same layouts: early runs, slack gates, the quad's
+floorplan check, the scan shift through all 16 chains, `make shift-enable`
+at both levels with the held variant failing as it must, the four-state
+reset check and each level's equivalence. The top's floorplan check fails
+only on utilization (0.539 against 0.62), since the outline is grown.
 
 Open, each in `signoff/pending` with its figure:
 
-- the die-area goal: 60,172 um2 against at most 53,400 um2, after three
+- DRC at the top: 4 markers of M4 spacing (M4.S.2) in the 124 of 620
+  windows that the deck ran, at two spots on the quads' pin edges where a
+  top wire ends 36 and 30 nm from the quad's own M4. The first lies inside
+  the abstract's cut-out round a quad pin, which the abstract opens at the
+  wide-metal spacing without the quad's own shapes there, so the windows
+  left out can hold more (`hoolock_fme12:drc`),
+- the die-area goal: 60,424 um2 against at most 53,400 um2, after three
   floorplans at the 62% rule missed (`hoolock_fme12:goals`),
-- 2,402 gcell edges over at global route (`hoolock_fme12_groute_overflow`),
-  87% at the channel's west mouth, which every broadcast wire crosses, and
-  12% at the decoder's end of the channel; detailed routing leaves no
-  marker, and three more floorplan trials did not bring it down
+- 4,806 gcell edges over at global route (`hoolock_fme12_groute_overflow`),
+  78% at the channel's west mouth, which every broadcast wire crosses, and
+  21% at the channel's east end; detailed routing leaves no marker, and
+  three floorplan trials of t04 did not bring it down
   (`runs/t04-top-closure.rst`, section Congestion trials),
-- the flow's setup at global route, -42.8 ps at SS, where only hold is
+- the flow's setup at global route, -70.4 ps at SS, where only hold is
   repaired because the slew and setup repair there raised the overflow
   (`hoolock_fme12_groute_setup_ss`); the repair on the routed design ends at
-  +11.1 ps,
+  +15.8 ps,
+- 2 gcell edges over by one track at the quad's global route, in lane 2's
+  path B (`hoolock_lane_quad_groute_overflow`); detailed routing leaves no
+  marker,
 - the sign-off command cannot hold either level to its part of the drop
   (tool: the locked limits set `ir_drop_pct` and a configuration may not set
   it again); `make ir-levels` stands in and passes.
-
-The six-channel build is unchanged by both passes: `make digests` from a
-clean flat build on commit 12f93cd's flow (unchanged for it since) gives the
-routed DEF (`e142b6c29bae0129...145cafda`), the netlist
-(`e147ecb526dc79e7...83833a17`) and the GDS without dates
-(`6a0a62f310ee1b10...8e0e6a8f`) of release 1.0.1.
 
 `make signoff-fme12` builds both levels from a clean checkout, runs each
 level's sign-off run, the quad first, and the project's own checks across
@@ -189,35 +210,45 @@ GDS and holds them to the project's checks.
 
 ## Targets and results
 
-Figures come from layout run r22 (RTL of commit bb600ad, flow of commit
-c17ca96) and the clean `make signoff` run of commit 6ea4b90, unless a row says
-otherwise. The flow's own reports of r22 are the same in both releases.
+Figures of the six-channel block come from layout run r23d (commit 8024629)
+and the clean `make signoff` run of that commit, unless a row says
+otherwise.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| clock | 1.485 GHz (673.4 ps), SS 0.63 V 100 C | setup +17.6 ps and hold +4.2 ps, worst over both modes and all three corners | sign-off on r22 |
+| clock | 1.485 GHz (673.4 ps), SS 0.63 V 100 C | setup +17.6 ps and hold +7.4 ps, worst over both modes and all three corners | sign-off on r23d |
 | cycles per MB times lanes | at most 3,840 | 896 x 4 = 3,584 (six 1080i60 channels) | bench run `workload` |
 | lanes | 4 to 10, planned 8 | 4, the bottom of the range, because the engine is over the planned size at every lane count | `runs/sizing.rst` |
-| cells | about 85,000 (the requirements' estimate) | planned about 105,000 at 4 lanes after the first synthesis; 106,185 synthesized (29,773 registers), 123,587 placed with the tree and repair | r22 synthesis, `runs/sizing.rst` |
-| clock insertion delay, all 29,785 sinks (registers and SRAM clock pins) | at most 380 ps | 273.7 / 213.9 / 182.5 ps at SS / TT / FF on the flow's extraction; on the sign-off extraction the mean register arrival is at most 289.5 ps (shift mode, SS) | r22, `flow/clock_report.tcl`; sign-off on r22 |
-| clock skew, all sinks | at most 60 ps | 24.0 / 20.5 / 19.7 ps at SS / TT / FF on the flow's extraction; 28.1 ps in sign-off | r22, `flow/clock_report.tcl`; sign-off on r22 |
-| SLVT share | at most 25% | 22.9% | r22, `scripts/vt_share.py` |
-| outline | rectangle 1.6:1 at 62% utilization, die at most 40,600 um2 | core 249.64 x 156.33 um (1.60:1) at 62.0% before the tree and repair, die 39,908 um2 | r22 floorplan |
-| static IR drop | 3% per rail | 1.55% VDD (10.9 mV), 1.31% VSS (9.2 mV), estimates since the SRAMs rest on the specification's figures | sign-off on r22 |
-| power | none set | 81.4 mW on the workload run at TT, 34.6 mW of it in the macros and 11.9 mW in the clock (estimate) | sign-off on r22 |
-| routing | signals on M1 to M7 | no overflow, no router violation, no antenna violation | r22 |
+| cells | about 85,000 (the requirements' estimate) | planned about 105,000 at 4 lanes after the first synthesis; 105,711 synthesized (29,785 registers), 123,467 placed with the tree and repair | r23d synthesis and sign-off, `runs/sizing.rst` |
+| clock insertion delay, all 29,797 sinks (registers and SRAM clock pins) | at most 380 ps | 279.6 / 217.1 / 185.0 ps at SS / TT / FF on the flow's extraction; on the sign-off extraction the mean register arrival is at most 291.1 ps (shift mode, SS) | r23d, `flow/clock_report.tcl`; sign-off on r23d |
+| clock skew, all sinks | at most 60 ps | 25.8 / 21.6 / 21.3 ps at SS / TT / FF on the flow's extraction; 24.6 ps in sign-off | r23d, `flow/clock_report.tcl`; sign-off on r23d |
+| SLVT share | at most 25% | 21.9% | r23d, `scripts/vt_share.py` |
+| outline | rectangle 1.6:1 at 62% utilization, die at most 40,600 um2 | core 249.97 x 156.33 um (1.60:1) at 62.0% before the tree and repair, die 39,959 um2 | r23d floorplan |
+| static IR drop | 3% per rail | 1.37% VDD (9.6 mV), 1.55% VSS (10.9 mV), estimates since the SRAMs rest on the specification's figures | sign-off on r23d |
+| power | none set | 81.7 mW on the workload run at TT, 34.6 mW of it in the macros and 12.0 mW in the clock (estimate) | sign-off on r23d |
+| routing | signals on M1 to M7 | no overflow, no router violation, no antenna violation | r23d |
 
 ## What is closed and what is open
 
-Closed by the sign-off command on r22 in the clean run of 6ea4b90: lock, size, design, structure, placement, grid, crossings, equivalence, LVS (metal traced to the cell pins, since the kit has no LVS deck), coverage, bench, macros, electrical, parasitics, slack in both modes at all three corners, corners, the RTL check, power, routing, IR drop, gate simulation, exceptions, constrained, clocks, SDC, DRC, mutants and goals.
-Frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The project's own checks pass on r22's routed
-netlist: the scan shift through all 16 chains (1,860 and 1,861
-flip-flops), the four-state reset check, the equivalence proof against the
-RTL (exit 0), the floorplan check (0 failed), the SLVT share and the clock
-limits over all sinks at every corner. `signoff/pending` is empty.
+Closed by the sign-off command on r23d in the clean run of 8024629: lock,
+size, design, structure, placement, grid, crossings, equivalence, LVS
+(metal traced to the cell pins, since the kit has no LVS deck), coverage,
+bench, macros, electrical, parasitics, slack in both modes at all three
+corners, corners, the RTL check, power, routing, IR drop, gate simulation,
+exceptions, constrained, clocks, SDC, DRC, mutants and goals. Frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge. The
+project's own checks pass on r23d's routed netlist: the scan shift through
+all 16 chains (1,861 and 1,862 flip-flops), `make shift-enable` (29,785
+flip-flops and 395 clock gates timed from `scan_en`), the four-state reset
+check, the equivalence proof against the RTL (exit 0), the floorplan check
+(0 failed), the SLVT share and the clock limits over all sinks at every
+corner. `make handoff` on the same build passed with both read-backs.
+`signoff/pending` holds no row of the six-channel level.
 
 Open:
 
+- no release carries the repairs: release 1.0.1 (r22) has the two RTL
+  faults and the untimed scan enable,
 - the lane count is 4, the bottom of the range, so the engine carries six
   1080i60 channels rather than the planned twelve (`runs/sizing.rst`),
 - the GDS carries the time of its merge in every library and structure
@@ -226,7 +257,15 @@ Open:
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit 6ea4b90. It changes no RTL, constraint or flow step
+Release 1.0.1 is commit 6ea4b90, and it stays buildable from that commit.
+Its RTL rounds negative half-sample ties of the symmetric derivation away
+from the standard, a reset of one clock edge leaves its engine a wave out
+of step, and its shift mode does not time `scan_en`. Commits 4866e6d to
+8024629 mend all three, and the six-channel block of the checkout is r23d,
+which is not released. The rest of this section describes release 1.0.1 as
+it was made.
+
+Release 1.0.1 changes no RTL, constraint or flow step
 of the layout. The routed DEF and the netlist of its clean build are those
 of release 1.0 byte for byte, and the GDS differs only in the merge's
 dates.
