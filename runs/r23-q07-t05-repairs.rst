@@ -146,8 +146,10 @@ The DRC markers sit at two spots on the quads' pin edges, each a pair of M4 edge
 x = 128.497 to 128.533 um at y = 152.41 um) and 30 nm (u_quad_1's east edge, x = 277.235 to 277.265 um at
 y = 24.25 um) apart. At the first, net2997 (to ``patch3[41]``, whose pin is 19.7 um further north) leaves a
 short M4 stub that ends at the quad's boundary inside the abstract's cut-out round the M4 pin ``patch2[88]``.
-The abstract opens each pin's cut-out at the wide-metal spacing (72 nm), so the router sees free metal there,
-while the quad's own M4 lies 36 nm inside. Router markers were 0, and the flow's check of the routed top
+At the second, net ``_06956_`` (to ``result_cost[441]``, 240 nm further south) ends an M4 shape at the
+boundary on the free track between the pins of ``result_cost[440]`` and ``result_cost[439]``. The abstract
+opens each pin's cut-out at the wide-metal spacing (72 nm), so the router sees free metal on those tracks,
+while the quad's own M4 lies 36 and 30 nm inside. Router markers were 0, and the flow's check of the routed top
 cannot see the quad's shapes. The deck ran 124 of the die's 620 windows, so the others can hold more. The run
 of t04f passed the deck on the windows that it drew. Not mended in this landing; ``signoff/pending`` lists it.
 
