@@ -149,10 +149,10 @@ the top's flow:
 - the tree hung the quads on the root net by a placement estimate that put
   their 196 um wire 23 ps too late, so their registers came 29 ps before
   the top's; the hanging now takes an allowance for that wire off the
-  estimate (the quads' registers now centre 11 ps after the top's),
+  estimate (on t04f the quads' registers centred 11 ps after the top's),
 - a rail ran up to 5.4 um past its last M5 strap at an SRAM's halo, where
   the top's VSS drop peaked at 2.34%; the grid now adds a strap of each
-  supply within 1.35 um of every such row end (0.91% now),
+  supply within 1.35 um of every such row end (0.91% on t04f),
 - the repair on the routed design gets a second round that sizes up the
   drivers of the nets that its new routes left over their slew limit, and
   keeps 16 ps of setup in hand, since flat timing refers the port budgets
@@ -205,7 +205,8 @@ Open, each in `signoff/pending` with its figure:
 
 `make signoff-fme12` builds both levels from a clean checkout, runs each
 level's sign-off run, the quad first, and the project's own checks across
-the levels. `make ci` takes both levels through detailed routing to their
+the levels; while the outline is grown it stops at the top's floorplan
+check, and the steps after it are run by hand. `make ci` takes both levels through detailed routing to their
 GDS and holds them to the project's checks.
 
 ## Targets and results
