@@ -30,7 +30,7 @@ Faults
   path, and the target that must fail on it does).
 
 Every register without a reset that carries a valid, first, last, tag or select bit was traced to its
-readers on the RTL of commit 1923248. Each other one is read only behind a qualifier that has a reset and is
+readers on the RTL of commit 839d298. Each other one is read only behind a qualifier that has a reset and is
 set again only by an event after the reset that reloads the register. A sweep of about 5,600 one-edge resets
 a build, over the ``ties``, ``sets``, ``packets``, ``symmetric`` and ``stats_bound`` cases in a copy of the
 testbench, passed at both builds; that copy is not part of the project.
@@ -38,7 +38,7 @@ testbench, passed at both builds; that copy is not part of the project.
 Runs
 ----
 
-- r23a (commit 1923248): the broadcast stage resets its valid bit only. Global routing ended 17 gcell edges over,
+- r23a (commit 839d298): the broadcast stage resets its valid bit only. Global routing ended 17 gcell edges over,
   15 of them in one gcell row at the foot of the statistics table, where M6 is the only horizontal layer over the
   table and 185 nets have pins on both sides of it. Detailed routing left no router marker. Set aside, because
   ``make proof-lane``, with its restated broadcast stage reset in the same way, then found a first flag standing

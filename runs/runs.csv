@@ -60,7 +60,7 @@ t04d-top-west-strip-20,fe7cb29 and working tree,groute,-72.9,-2301.8,-1.7,8143,,
 t04e-top-west-strip-decoder,6d4de6f and working tree,route,9.6,0.0,8.1,5224,0,59089,
 t04c-top-slew-round,6d4de6f,route,9.8,0.0,9.2,2402,0,59089,
 t04f-top-eco-margin,462f42f,route,11.1,0.0,9.2,2402,0,59089,
-r23a-broadcast-valid,1923248,route,10.5,0.0,6.9,17,0,38926,104692
+r23a-broadcast-valid,839d298,route,10.5,0.0,6.9,17,0,38926,104692
 r23b-broadcast-control,31f9c8c,route,2.3,0.0,7.2,0,0,39078,105711
 r23c-reset-bypass-bound,ab9db9d,route,7.7,0.0,6.3,0,0,39078,105711
 q07-repairs,ab9db9d,route,21.5,0.0,13.4,2,0,11242,52970
