@@ -700,8 +700,9 @@ port                        bits   direction  edge   inside the quad
 ``result_valid[3:0]``       4      out        east   one a lane, from a flip-flop
 ``result_live[3:0]``        4      out        east   one a lane, from a flip-flop
 ``result_cost[611:0]``      612    out        east   nine totals of 17 bits a lane, from flip-flops
-``best[458:0]``             459    in         east   the 27 records of 17 bits, into each lane's
-                                                     best register through its capture gate
+``best[458:0]``             459    in         east   the 27 records of 17 bits, captured with
+                                                     ``param`` into each lane's best register in
+                                                     the cycle after the pins take ``beat_first``
 ``param[275:0]``            276    in         south  69 bits a lane, captured by each lane in the
                                                      cycle after the pins take ``beat_first``
 ``clk``                     1      in         south  root of the quad's own tree, at the middle of

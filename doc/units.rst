@@ -125,7 +125,8 @@ beat_t[5:0]          in   t
 patch0 to patch3     in   the four fields' patches, 320 bits each
 cur[31:0]            in   current samples of the beat
 param[69:0]          in   the lane's candidate, captured at beat_first
-best[458:0]          in   the 27 records' costs, 17 bits each, mode-major
+best[458:0]          in   the 27 records' costs, 17 bits each, mode-major,
+                          captured with param at beat_first
 result_valid         out  pulse, a fixed number of cycles after beat 63
 result_live          out  the candidate was valid and not abandoned
 result_cost[152:0]   out  the nine partition totals, partition 0 lowest
